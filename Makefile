@@ -33,8 +33,16 @@ test-model:
 early: $(TXLS_BUILD)/place.def
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $< --out build/signoff/early
 
-signoff:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG)
+# the whole sign-off and the project's own checks, from whatever the build lacks up to GDS
+TXLS_OWN_CHECKS = check-floorplan check-flow check-clocks check-vt check-latency scan-shift four-state
+
+signoff: gds
+	@status=0; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) || status=1; \
+	for check in $(TXLS_OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
+	done; \
+	exit $$status
 
 # the small picture kept in runs/
 runs-picture: $(TXLS_BUILD)/place.png $(TXLS_BUILD)/final.png

@@ -98,8 +98,8 @@ reason = "acknowledge toggle of the status handshake"
 # clock controllers
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_lane_occ.u_shift.shift_on", "u_flit_occ.u_shift.shift_on"]
-reason = "shift side status, seen by the fast side through its two-stage synchronizer"
+from = ["u_lane_occ.u_shift.shift_enable", "u_flit_occ.u_shift.shift_enable"]
+reason = "shift side status register, seen by the fast side through its two-stage synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"

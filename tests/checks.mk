@@ -98,3 +98,22 @@ four-state-bad:
 	if [ $$status -ne 1 ] || ! grep -q "lane_tx_idle\[0\] is unknown" $(CHECK_FOUR_STATE_BAD)/out.txt; then \
 	  echo "four-state-bad: the copy did not fail on lane_tx_idle (exit $$status)"; exit 1; fi
 	@echo "four-state-bad: the copy failed as it must"
+
+# scan shift through every chain of the final netlist
+SCAN_SHIFT_NETLIST ?= $(TXLS_RESULTS)/6_final.v
+SCAN_SHIFT_CHAINS ?= $(TXLS_RESULTS)/scan_chains.txt
+
+.PHONY: scan-shift scan-shift-bad
+
+scan-shift: $(SCAN_SHIFT_NETLIST)
+	tests/scan_shift.sh --netlist $(SCAN_SHIFT_NETLIST) --chains $(SCAN_SHIFT_CHAINS) --work $(CHECKS_WORK)/scan_shift
+
+# a copy with the middle flop of chain 7 cut from its chain must fail on that chain
+scan-shift-bad: $(SCAN_SHIFT_NETLIST)
+	@mkdir -p $(CHECKS_WORK)
+	@status=0; tests/scan_shift.sh --netlist $(SCAN_SHIFT_NETLIST) --chains $(SCAN_SHIFT_CHAINS) \
+	  --work $(CHECKS_WORK)/scan_shift_bad --cut 7 > $(CHECKS_WORK)/scan_shift_bad.out || status=$$?; \
+	cat $(CHECKS_WORK)/scan_shift_bad.out; \
+	if [ $$status -ne 1 ] || ! grep -q "^FAIL scan_shift: chain 7" $(CHECKS_WORK)/scan_shift_bad.out; then \
+	  echo "scan-shift-bad: the cut chain did not fail (exit $$status)"; exit 1; fi
+	@echo "scan-shift-bad: the cut chain failed as it must"
