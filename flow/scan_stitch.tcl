@@ -287,3 +287,22 @@ foreach domain $domains {
 }
 puts "scan stitch: [llength $sinks] scan enable sinks, $strays SE pins not on scan_en before,\
   $removed old buffers removed, $buffers new in $levels levels, chains in $chain_file"
+
+# port buffers
+# The flow buffers its ports before the chains exist, and it skips ports under
+# case analysis, so the scan and test ports get theirs here. dont_touch keeps
+# the later repairs from taking them out again.
+set port_buffers 0
+foreach port [get_ports {scan_in* scan_out* scan_en test_mode}] {
+  set name [get_full_name $port]
+  set net [get_nets -quiet -of_objects $port]
+  if { $net eq "" } {
+    error "port $name is not connected"
+  }
+  regsub -all {\W+} $name _ stem
+  set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_full_name $net] \
+    -buffer_name ${stem}_port -net_name ${stem}_port]
+  set_dont_touch $buffer
+  incr port_buffers
+}
+puts "scan stitch: $port_buffers scan and test ports buffered"
