@@ -13,12 +13,13 @@ include tests/checks.mk
 
 .PHONY: ci bench test-model occ-sim occ-sim-bad early signoff runs-picture
 
-# the landing check: bench, flow to placement, equivalence, early constraints, floorplan
+# the landing check: bench with coverage, flow through routing, equivalence, early constraints and the own checks
 ci: bench test-model occ-sim occ-sim-bad place equivalence early check-floorplan check-floorplan-faults check-flow check-flow-bad \
-  four-state four-state-bad check-latency check-latency-bad check-vt-bad check-clocks-bad
+  four-state four-state-bad check-latency check-latency-bad check-vt check-vt-bad check-clocks check-clocks-bad \
+  scan-shift scan-shift-bad
 
 bench:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/bench
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/bench
 
 occ-sim:
 	tests/run_occ.sh

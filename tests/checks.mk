@@ -6,12 +6,12 @@ CHECK_LIBERTY = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_*
 .PHONY: check-clocks check-clocks-bad check-vt check-vt-bad check-latency check-latency-bad four-state four-state-bad
 
 # clock trees
-# the most advanced database with a tree: routed ones get extracted parasitics, the others placement estimates
-CHECK_CLOCKS_ODB ?= $(lastword $(wildcard $(addprefix $(TXLS_RESULTS)/,4_1_cts.odb 4_cts.odb 5_2_route.odb 5_route.odb 6_final.odb)))
+# the final database by default; an earlier one with a tree (CHECK_CLOCKS_ODB=...) gets placement estimates
+CHECK_CLOCKS_ODB ?= $(TXLS_RESULTS)/6_final.odb
 CHECK_CLOCKS_WORK = $(CHECKS_WORK)/clocks
 CHECK_CLOCKS_REPORTS = $(foreach mode,$(TXLS_MODES),$(foreach corner,$(CHECK_CORNERS),$(CHECK_CLOCKS_WORK)/$(mode).$(corner)))
 
-check-clocks:
+check-clocks: $(TXLS_BUILD)/final.def
 	@if [ -z "$(TXLS_TIMER)" ]; then echo "check-clocks: no timer command, TXLS_TIMER is not set"; exit 2; fi
 	@if [ ! -f "$(CHECK_CLOCKS_ODB)" ]; then echo "check-clocks: no database with a clock tree in $(TXLS_RESULTS)"; exit 2; fi
 	@mkdir -p $(CHECK_CLOCKS_WORK)
@@ -45,9 +45,9 @@ check-clocks-bad:
 	@echo "check-clocks-bad: both copies failed as they must"
 
 # threshold mix
-CHECK_VT_DEF ?= $(firstword $(wildcard $(TXLS_BUILD)/results/6_final.def $(TXLS_RESULTS)/6_final.def))
+CHECK_VT_DEF ?= $(TXLS_RESULTS)/6_final.def
 
-check-vt:
+check-vt: $(TXLS_BUILD)/final.def
 	@if [ ! -f "$(CHECK_VT_DEF)" ]; then echo "check-vt: no final DEF"; exit 2; fi
 	python3 tests/check_vt.py --def $(CHECK_VT_DEF)
 
@@ -105,11 +105,11 @@ SCAN_SHIFT_CHAINS ?= $(TXLS_RESULTS)/scan_chains.txt
 
 .PHONY: scan-shift scan-shift-bad
 
-scan-shift: $(SCAN_SHIFT_NETLIST)
+scan-shift: $(TXLS_BUILD)/final.def
 	tests/scan_shift.sh --netlist $(SCAN_SHIFT_NETLIST) --chains $(SCAN_SHIFT_CHAINS) --work $(CHECKS_WORK)/scan_shift
 
 # a copy with the middle flop of chain 7 cut from its chain must fail on that chain
-scan-shift-bad: $(SCAN_SHIFT_NETLIST)
+scan-shift-bad: $(TXLS_BUILD)/final.def
 	@mkdir -p $(CHECKS_WORK)
 	@status=0; tests/scan_shift.sh --netlist $(SCAN_SHIFT_NETLIST) --chains $(SCAN_SHIFT_CHAINS) \
 	  --work $(CHECKS_WORK)/scan_shift_bad --cut 7 > $(CHECKS_WORK)/scan_shift_bad.out || status=$$?; \
