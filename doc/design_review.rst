@@ -149,10 +149,11 @@ Findings
        field, which sets ACKNAK_ERROR in ordinary recovery or, at least 896
        FLITs old, releases a FLIT that the far end never received.
      - high
-     - Not built yet. The checked model writes X into unsequenced FLITs and
-       has the far end apply a horizon rule.
+     - The assembler writes X, the next sequence number, into bits 9:0 of
+       every unsequenced FLIT, and the far end applies a horizon rule.
      - Murphi link model (counterexamples 21 and 22, ``make
-       model-counterexamples``), open in signoff/pending
+       model-counterexamples``), model test
+       test_unsequenced_carries_next_number and bench run test=fifo
    * - M2
      - Found by the replay link model with unsequenced FLITs switched off:
        two ends with full windows deadlock.

@@ -92,8 +92,9 @@ for more traffic.
 
 Each FLIT also takes one DLP transfer, in order. A sequenced FLIT needs a
 complete TLP area and its DLP transfer. An unsequenced FLIT (flit_dlp_data[15]
-set) takes no TLP bytes: its TLP area is zero, its DLP bytes pass as given,
-its sequence field is neither checked nor changed, it is not stored for
+set) takes no TLP bytes: its TLP area is zero, its sequence field is not
+checked and is replaced by X, the number that the next sequenced FLIT will
+get, its other DLP bits pass as given, it is not stored for
 replay and it does not count toward the window. Its purpose is to carry
 acknowledgements when the window is full or when the link layer has no TLP
 data. TLP bytes already in the packer wait for the next sequenced FLIT.
@@ -582,8 +583,9 @@ the far end never received. The checked model removes both with a horizon
 rule: an unsequenced FLIT carries the sender's X in bits 9:0, and the far end
 takes the field of a sequenced FLIT k only when (k - H) mod 1024 < 512, H
 being the last X that it received. Sending ACKs only in unsequenced FLITs
-also passes. The RTL does not write X into unsequenced FLITs yet, so this is
-an open item. Without unsequenced FLITs two ends with full windows deadlock
+also passes. The assembler writes X into every unsequenced FLIT, so the
+block's side of the rule is built, and the far end's side belongs to the
+receiving port. Without unsequenced FLITs two ends with full windows deadlock
 (18 events), which the unsequenced FLITs of this specification remove.
 
 Power grid

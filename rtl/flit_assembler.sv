@@ -93,7 +93,9 @@ module flit_assembler (
   // sequence check and window
   assign next_seq_after = next_seq + 10'(emit_second && !unsequenced);
   assign window_count = next_seq_after - 10'd1 - acked_seq;
-  assign dlp_sent = unsequenced ? dlp_data : {dlp_data[47:10], next_seq};
+  // An unsequenced FLIT carries the number that the next sequenced FLIT will
+  // get, so that the far end can tell a replayed ACK field from a newer one.
+  assign dlp_sent = {dlp_data[47:10], next_seq};
 
   always_ff @(posedge clk) begin
     if (rst) begin

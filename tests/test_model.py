@@ -90,11 +90,22 @@ class Packing(unittest.TestCase):
         made = assembler.push_dlp(0x8000 | 0x155)
         self.assertEqual(len(made), 1)
         self.assertEqual(made[0].data[:236], bytes(236))
-        self.assertEqual(flit.sequence_of(int.from_bytes(made[0].data[236:242], "little")), 0x155)
+        self.assertEqual(flit.sequence_of(int.from_bytes(made[0].data[236:242], "little")), 0)
         self.assertEqual(assembler.expected, 0)
         assembler.push_beat(bytes([7] * 128))
         made = assembler.push_dlp(0)
         self.assertEqual(made[0].data[:236], bytes([7] * 236))
+
+    def test_unsequenced_carries_next_number(self):
+        # the horizon rule of the replay link model
+        assembler = Assembler()
+        assembler.expected = 37
+        made = assembler.push_dlp(0x8000 | 0x3C0 | (0x2A << 16))
+        dlp = int.from_bytes(made[0].data[236:242], "little")
+        self.assertEqual(flit.sequence_of(dlp), 37)
+        self.assertEqual(dlp >> 10, (0x8000 | (0x2A << 16)) >> 10)
+        self.assertFalse(assembler.seq_error)
+        self.assertEqual(assembler.expected, 37)
 
     def test_sequence_gap_is_rewritten(self):
         # R8: 100 to 149 sent, then the link layer offers 228

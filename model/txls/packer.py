@@ -58,7 +58,8 @@ class Assembler:
         while self.waiting:
             dlp = self.waiting[0]
             if flit.is_unsequenced(dlp):
-                made.append(Flit(flit.build(bytes(flit.TLP_BYTES), dlp), False, flit.sequence_of(dlp)))
+                dlp = flit.with_sequence(dlp, self.expected)
+                made.append(Flit(flit.build(bytes(flit.TLP_BYTES), dlp), False, self.expected))
                 self.waiting.pop(0)
                 continue
 
