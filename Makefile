@@ -16,7 +16,7 @@ include tests/checks.mk
 # the landing check: bench with coverage, flow through routing, equivalence, early constraints and the own checks
 ci: bench test-model occ-sim occ-sim-bad place equivalence early check-floorplan check-floorplan-faults check-flow check-flow-bad \
   four-state four-state-bad check-latency check-latency-bad check-vt check-vt-bad check-clocks check-clocks-bad \
-  scan-shift scan-shift-bad
+  scan-shift scan-shift-bad check-bumps check-bumps-bad
 
 bench:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/bench

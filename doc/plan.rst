@@ -643,79 +643,73 @@ M7     13 of 169 (7.9%)       8.7%
 Bumps
 ~~~~~
 
-Each rail has a bump every 50 um in x and y. The VDD array passes through the
-die centre and the VSS array is displaced from it by 25 um in x and in y, so
-neighbouring bumps are 35.4 um apart. A bump's pad feeds the M9 straps of its
-own rail within 8.85 um of its centre, one feed point per strap and three or
-four per bump. On the 376.92 x 128.30 um die that gives 21 VDD bumps with 69
-feed points and 16 VSS bumps with 52. The sign-off configuration lists these
-points, which must be generated again whenever the core or the M9 straps move.
+The block is fed from an area array of fine-pitch micro-bumps. Each rail has
+a bump every 40 um in x and y. The bumps stand in rows 40 um apart, VDD and
+VSS alternating every 20 um along a row, so that each row carries both rails.
+The southern row runs along the middle of the staging RAMs (y = 16.16 um), and
+the array is placed so that a VDD bump sits over the easternmost staging RAM
+(x = 369.45 um). Each bump has a pad of 12 um across, whose via array shorts
+every M9 strap of its rail that it covers. The sign-off configuration holds
+this as feed points every 1.6 um along each such strap under the pad. That
+gives 30 VDD bumps with 333 feed points and 27 VSS bumps with 300.
 
-The pitch follows from the drop. With every M9 strap fed, the rails and the
-straps up to M8 alone give 1.54%, which no bump pitch removes. The bumps add
-the spreading in M8 and M9, taken in the worse of two placements of the array
-(as stated, and shifted by a quarter pitch in y, which moves each row of
-bumps half-way towards the next).
-
-============ =======================
-rail pitch   worst drop, either rail
-============ =======================
-every strap  1.54%
-40 um        1.97%
-50 um        2.15%
-60 um        2.91%
-70 um        2.64%
-============ =======================
-
-50 um is the widest pitch that leaves a reserve of 0.85% of the 3% for the
-clock tree, the repair buffers and the wiring of the later stages. At 50 um
-each rail carries 270 mA, so a VDD bump carries 13 mA and a VSS bump 17 mA on
-average.
+The points are generated from the routed DEF by flow/bumps.py (``make
+bumps``) into signoff/txls.bumps.toml, and ``make check-bumps`` fails when
+they no longer match the final layout's straps.
 
 Power and drop
 ~~~~~~~~~~~~~~
 
-The power comes from a zero-delay simulation of the placed netlist on the
-testbench's workload run, over its sustained x16 part from 2,000 to 6,500 ns,
-with a clock tree built for the estimate. Each replay RAM counts 12 mW and
-each staging RAM 3 mW, the specification's figures, taken as the macro's
-whole power. These rest on abstract macro models, so every power and drop
-figure here is an estimate.
+The sign-off counts the power of a zero-delay simulation of the final netlist
+on the testbench's workload run, over its sustained x16 part from 2,000 to
+6,500 ns, at SS. Each macro counts its Liberty power plus the specification's
+figure (12 mW for a replay RAM, 3 mW for a staging RAM). The Liberty views of
+both RAMs charge 2.69 pJ for every clock cycle on each clock pin, so a staging
+RAM, clocked by lane_clk and flit_clk, draws 7.0 mW of its own and 10.3 mW in
+all, and a replay RAM 14.8 mW. These rest on abstract macro models, so every
+power and drop figure here is an estimate.
 
-======================== ============== ==============
-part                     SS, 0.63 V     TT, 0.7 V
-======================== ============== ==============
-sequential               26.5 mW
-combinational            38.4 mW
-clock tree               9.2 mW
-cells in all             74.1 mW        91 mW
-macros (4 x 12 + 16 x 3) 96.0 mW        96.0 mW
-total                    170 mW         187 mW
-======================== ============== ==============
+======================== ==============
+part                     SS, 0.63 V
+======================== ==============
+cells                    84.6 mW
+macros                   222.9 mW
+total                    307.4 mW
+======================== ==============
+
+The sixteen staging RAMs then draw about 165 mW in a strip of 184 x 28 um
+along the south edge, about 32 W/mm2, and the worst drop of each rail lies on
+them or on the clock buffers beside them. The spreading from a bump to the
+RAMs runs in M8, which is only 0.4 ohm per square, so the drop follows the
+distance from each RAM to the nearest bump of each rail. The bump map was
+chosen with the sign-off's own IR check on the routed layout of commit
+03a2643, in this order:
+
+============================================== ========= =========
+bump map                                       VDD       VSS
+============================================== ========= =========
+50 um, staggered rails, one point per strap    5.17%     6.91%
+50 um, rails in rows, one point per strap      5.17%     2.87%
+50 um, staggered rails, 17.7 um pad            3.76%     4.93%
+50 um, rails in rows, 17.7 um pad              3.76%     2.29%
+as above, VDD bump over the eastern RAM        2.50%     3.07%
+45 um, rows, 17.7 um pad, eastern VDD bump     2.33%     2.69%
+40 um, rows, 17.7 um pad, eastern VDD bump     2.19%     2.22%
+45 um, rows, 11.2 um pad, eastern VDD bump     2.92%     3.32%
+50 um, rows, 12.5 um pad, eastern VDD bump     3.01%     3.38%
+45 um, rows, 13.5 um pad, eastern VDD bump     2.67%     3.21%
+40 um, rows, 12 um pad, eastern VDD bump       2.64%     2.53%
+============================================== ========= =========
+
+A staggered array leaves the RAM row with bumps of one rail only, and a single
+feed point per strap overstates the drop under a pad. The 17.7 um pads do not
+fit between neighbours 20 or 22.5 um apart, because a pad must stay at about
+0.6 of the bump pitch, so the later rows size the pad to the pitch. The 40 um array is the widest that meets 3% on both rails, with a
+reserve of 0.36% for ECOs. With the specification's macro power alone
+(96 mW) the router's own analysis gave 2.15% for the 50 um staggered array
+on the placed design, so the finer pitch is the cost of the Liberty clock power that the
+sign-off adds.
 
 Static IR drop is signed off at SS, where the targets hold and where the fixed
 macro power draws the most current. The block is one flat level, so the whole
-3% of each rail (18.9 mV) is its own. The drop was solved by the router's own
-power-grid analysis with the feed points above as voltage sources.
-
-============================== ============= =============
-part of the drop, per rail     share         at 0.63 V
-============================== ============= =============
-rails and straps up to M8      1.54%         9.7 mV
-M8 and M9 from the bumps       0.61%         3.9 mV
-reserve                        0.85%         5.3 mV
-limit                          3.00%         18.9 mV
-============================== ============= =============
-
-============ ===================== =====================
-rail         worst drop, SS        worst drop, TT
-============ ===================== =====================
-VDD          2.15% (13.6 mV)       2.04% (14.3 mV)
-VSS          2.15% (13.5 mV)       2.03% (14.2 mV)
-============ ===================== =====================
-
-The worst points are the clock leaf buffers along the top of the staging RAMs,
-where the FIFO write logic meets the macro row. The macros' Liberty views carry
-internal power of their own (127 mW over the twenty RAMs in the workload).
-Counted on top of the figures above, the drop would reach 6.0% at the staging
-RAMs.
+3% of each rail (18.9 mV) is its own.

@@ -107,3 +107,30 @@ check-floorplan-faults: $(TXLS_BUILD)/place.def
 	$(TXLS_CHECK) --def $(TXLS_CASES)/chains_stitched.def --config $(TXLS_CASES)/chains.mk > $(TXLS_CASES)/chains_stitched.txt
 	@if $(TXLS_CHECK) --def $(TXLS_CASES)/chains_broken.def --config $(TXLS_CASES)/chains.mk > $(TXLS_CASES)/chains_broken.txt; then \
 	  echo "check passed chains_broken"; exit 1; fi; grep FAIL $(TXLS_CASES)/chains_broken.txt
+
+# power feed points of the bump array, written from the routed DEF (doc/plan.rst, Bumps)
+TXLS_BUMPS = --layout rows --pitch 40 --radius 6.0 --step 1.6 --origin 369.45 16.16 --first VDD
+
+.PHONY: bumps check-bumps check-bumps-bad
+
+bumps: $(TXLS_BUILD)/final.def
+	python3 flow/bumps.py --def $(TXLS_RESULTS)/6_final.def $(TXLS_BUMPS) | sed 's|--def [^ ]* ||' > signoff/txls.bumps.toml
+
+# the committed points must be the ones that the final layout gives
+check-bumps: $(TXLS_BUILD)/final.def
+	@mkdir -p $(TXLS_BUILD)/bumps
+	python3 flow/bumps.py --def $(TXLS_RESULTS)/6_final.def $(TXLS_BUMPS) | sed 's|--def [^ ]* ||' > $(TXLS_BUILD)/bumps/txls.bumps.toml
+	@if ! cmp -s $(TXLS_BUILD)/bumps/txls.bumps.toml signoff/txls.bumps.toml; then \
+	  diff signoff/txls.bumps.toml $(TXLS_BUILD)/bumps/txls.bumps.toml | head -5; \
+	  echo "check-bumps: signoff/txls.bumps.toml differs from the final layout's straps, run make bumps"; exit 1; fi
+	@echo "check-bumps: the feed points match the final layout"
+
+# a layout whose M9 straps moved by one strap pitch must fail
+check-bumps-bad: $(TXLS_BUILD)/final.def
+	@mkdir -p $(TXLS_BUILD)/bumps
+	awk '/ M9 [0-9]+ \+ SHAPE STRIPE/ { match($$0, /\( [0-9]+ /); x = substr($$0, RSTART + 2, RLENGTH - 3); \
+	  gsub("\\( " x " ", "( " x + 5400 " ") } { print }' $(TXLS_RESULTS)/6_final.def > $(TXLS_BUILD)/bumps/moved.def
+	python3 flow/bumps.py --def $(TXLS_BUILD)/bumps/moved.def $(TXLS_BUMPS) | sed 's|--def [^ ]* ||' > $(TXLS_BUILD)/bumps/moved.toml
+	@if cmp -s $(TXLS_BUILD)/bumps/moved.toml signoff/txls.bumps.toml; then \
+	  echo "check-bumps-bad: moved straps gave the committed points"; exit 1; fi
+	@echo "check-bumps-bad: moved straps gave other points, as they must"

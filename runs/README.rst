@@ -66,3 +66,25 @@ something. place.png is the placed layout of the last row, drawn by
      - 0
      - not counted
      - 63.5%
+   * - `signoff-1 <signoff-1.rst>`_
+     - 3a706cb
+     - whole sign-off on the final layout
+     - +49.8, worst of every clock, mode and corner
+     - (in the lane_clk figure)
+     - (in the lane_clk figure)
+     - +5.9
+     - 0
+     - 0
+     - 70,499 synthesized
+     - 63.5%
+   * - `flow-2 <signoff-2.rst>`_
+     - 03a2643
+     - final (routed, ECO, GDS), flow's own extraction
+     - +21.3 / 0
+     - +14.9 / 0
+     - +433.2
+     - +15.1
+     - 0
+     - 0
+     - 92,722 logic cells in the final layout
+     - 63.3%

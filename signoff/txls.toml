@@ -1,4 +1,4 @@
-include = "signoff/txls.limits.toml"
+include = ["signoff/txls.limits.toml", "signoff/txls.bumps.toml"]
 design = "design.json"
 patience = 2
 
@@ -132,47 +132,4 @@ to_ns = 6500
 # the targets hold at SS, where the locked macro power draws the most current
 corner = "SS"
 
-# Each rail has a bump every 50 um, VSS shifted by 25 um in x and y from VDD,
-# which lies on the die centre. A pad feeds the three or four M9 straps of its
-# rail within 8.85 um of its centre, one point each.
-sources.VDD = [
-  ["M9", 32.752, 14.148], ["M9", 38.152, 14.148], ["M9", 43.552, 14.148],
-  ["M9", 81.352, 14.148], ["M9", 86.752, 14.148], ["M9", 92.152, 14.148],
-  ["M9", 129.952, 14.148], ["M9", 135.352, 14.148], ["M9", 140.752, 14.148], ["M9", 146.152, 14.148],
-  ["M9", 183.952, 14.148], ["M9", 189.352, 14.148], ["M9", 194.752, 14.148],
-  ["M9", 232.552, 14.148], ["M9", 237.952, 14.148], ["M9", 243.352, 14.148],
-  ["M9", 281.152, 14.148], ["M9", 286.552, 14.148], ["M9", 291.952, 14.148],
-  ["M9", 329.752, 14.148], ["M9", 335.152, 14.148], ["M9", 340.552, 14.148], ["M9", 345.952, 14.148],
-  ["M9", 32.752, 64.148], ["M9", 38.152, 64.148], ["M9", 43.552, 64.148],
-  ["M9", 81.352, 64.148], ["M9", 86.752, 64.148], ["M9", 92.152, 64.148],
-  ["M9", 129.952, 64.148], ["M9", 135.352, 64.148], ["M9", 140.752, 64.148], ["M9", 146.152, 64.148],
-  ["M9", 183.952, 64.148], ["M9", 189.352, 64.148], ["M9", 194.752, 64.148],
-  ["M9", 232.552, 64.148], ["M9", 237.952, 64.148], ["M9", 243.352, 64.148],
-  ["M9", 281.152, 64.148], ["M9", 286.552, 64.148], ["M9", 291.952, 64.148],
-  ["M9", 329.752, 64.148], ["M9", 335.152, 64.148], ["M9", 340.552, 64.148], ["M9", 345.952, 64.148],
-  ["M9", 32.752, 114.148], ["M9", 38.152, 114.148], ["M9", 43.552, 114.148],
-  ["M9", 81.352, 114.148], ["M9", 86.752, 114.148], ["M9", 92.152, 114.148],
-  ["M9", 129.952, 114.148], ["M9", 135.352, 114.148], ["M9", 140.752, 114.148], ["M9", 146.152, 114.148],
-  ["M9", 183.952, 114.148], ["M9", 189.352, 114.148], ["M9", 194.752, 114.148],
-  ["M9", 232.552, 114.148], ["M9", 237.952, 114.148], ["M9", 243.352, 114.148],
-  ["M9", 281.152, 114.148], ["M9", 286.552, 114.148], ["M9", 291.952, 114.148],
-  ["M9", 329.752, 114.148], ["M9", 335.152, 114.148], ["M9", 340.552, 114.148], ["M9", 345.952, 114.148],
-]
-sources.VSS = [
-  ["M9", 8.452, 39.148], ["M9", 13.852, 39.148], ["M9", 19.252, 39.148],
-  ["M9", 57.052, 39.148], ["M9", 62.452, 39.148], ["M9", 67.852, 39.148],
-  ["M9", 105.652, 39.148], ["M9", 111.052, 39.148], ["M9", 116.452, 39.148], ["M9", 121.852, 39.148],
-  ["M9", 159.652, 39.148], ["M9", 165.052, 39.148], ["M9", 170.452, 39.148],
-  ["M9", 208.252, 39.148], ["M9", 213.652, 39.148], ["M9", 219.052, 39.148],
-  ["M9", 256.852, 39.148], ["M9", 262.252, 39.148], ["M9", 267.652, 39.148],
-  ["M9", 305.452, 39.148], ["M9", 310.852, 39.148], ["M9", 316.252, 39.148], ["M9", 321.652, 39.148],
-  ["M9", 359.452, 39.148], ["M9", 364.852, 39.148], ["M9", 370.252, 39.148],
-  ["M9", 8.452, 89.148], ["M9", 13.852, 89.148], ["M9", 19.252, 89.148],
-  ["M9", 57.052, 89.148], ["M9", 62.452, 89.148], ["M9", 67.852, 89.148],
-  ["M9", 105.652, 89.148], ["M9", 111.052, 89.148], ["M9", 116.452, 89.148], ["M9", 121.852, 89.148],
-  ["M9", 159.652, 89.148], ["M9", 165.052, 89.148], ["M9", 170.452, 89.148],
-  ["M9", 208.252, 89.148], ["M9", 213.652, 89.148], ["M9", 219.052, 89.148],
-  ["M9", 256.852, 89.148], ["M9", 262.252, 89.148], ["M9", 267.652, 89.148],
-  ["M9", 305.452, 89.148], ["M9", 310.852, 89.148], ["M9", 316.252, 89.148], ["M9", 321.652, 89.148],
-  ["M9", 359.452, 89.148], ["M9", 364.852, 89.148], ["M9", 370.252, 89.148],
-]
+# the feed points of the bump array are generated into signoff/txls.bumps.toml (make bumps)
