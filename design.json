@@ -51,7 +51,7 @@
   },
   {
    "port": "scan_clk",
-   "period_ns": null,
+   "period_ns": 10.0,
    "target_ns": 10.0
   }
  ],
@@ -93,7 +93,8 @@
    "+test=lane_reset +seed=6",
    "+test=flit_reset +seed=7",
    "+test=config +seed=8",
-   "+test=wraps +seed=9"
+   "+test=wraps +seed=9",
+   "+test=test_mode +seed=10"
   ]
  },
  "spec": "doc/plan.rst",

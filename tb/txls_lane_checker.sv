@@ -68,6 +68,8 @@ module txls_lane_checker (
 
       if (skp) begin
         if (first_block) board.fail("a SKP ordered set came first after the lanes became active");
+        if (board.lane_feed == FeedChange)
+          board.fail("SKP ordered set while the lanes are sampled on changes, its repeated words cannot be counted");
         if (!due_any)
           board.fail($sformatf("SKP ordered set at %t after %0d units, interval %p at x%0d",
                                column_time[0], units, interval, width));
@@ -113,11 +115,30 @@ module txls_lane_checker (
     board.lanes_went_active(width);
   endfunction
 
+  logic [655:0] last_word = '0;
+
+  // in a test session the lane domain is clocked by scan_clk or by capture pulses, so each new word is one cycle
   always @(negedge lane_clk) begin
-    if (board != null) sample();
+    if (board != null) begin
+      if (board.lane_feed == FeedLane) sample();
+      else if (board.lane_feed == FeedOff) drop();
+      else if ({lane_tx_idle, lane_tx_data} !== last_word || (!lane_rst_n && reset_edges == 0)) sample();
+    end
   end
 
+  // shift mode loses the lane state, which a lane reset restores
+  function automatic void drop();
+    last_word = {lane_tx_idle, lane_tx_data};
+    reset_edges = 0;
+    if (!active) return;
+    active = 0;
+    columns.delete();
+    column_time.delete();
+    board.lanes_went_idle();
+  endfunction
+
   task automatic sample();
+    last_word = {lane_tx_idle, lane_tx_data};
     if (!lane_rst_n) begin
       if (reset_edges == 0 && active) begin
         active = 0;

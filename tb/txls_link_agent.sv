@@ -60,9 +60,33 @@ module txls_link_agent (
     if (board != null) step();
   end
 
+  // the test session drives the inputs itself while the agent is paused
+  function automatic void drive_tlp(bit valid, logic [1023:0] data, bit burst_end);
+    flit_tlp_valid = valid;
+    flit_tlp_data = data;
+    flit_tlp_end = burst_end;
+  endfunction
+
+  function automatic void drive_dlp(bit valid, logic [47:0] data);
+    flit_dlp_valid = valid;
+    flit_dlp_data = data;
+  endfunction
+
+  function automatic void drive_ack_port(bit valid, bit nak, logic [9:0] seq);
+    ack_valid = valid;
+    ack_nak = nak;
+    ack_seq = seq;
+  endfunction
+
   task automatic step();
     bit reset_between = board.flit_resets != resets_seen;
     resets_seen = board.flit_resets;
+    if (board.agent_paused) begin
+      tlp_ready_seen = 0;
+      dlp_ready_seen = 0;
+      reset_edges = 0;
+      return;
+    end
 
     // transfers taken at the last rising edge
     if (flit_tlp_valid) begin

@@ -17,6 +17,7 @@ module txls_tb;
   real flit_phase = 0.0;
   real apb_phase = 0.0;
   bit clocks_on = 0;
+  bit apb_hold = 0;
   string test = "workload";
   int seed = 1;
   realtime limit = 60us;
@@ -153,6 +154,12 @@ module txls_tb;
     #(apb_phase);
     edge_time = $realtime;
     forever begin
+      // a held cycle keeps apb_clk low
+      if (apb_hold) begin
+        edge_time += apb_period;
+        #(edge_time - $realtime);
+        continue;
+      end
       apb_clk = 1;
       edge_time += apb_period / 2;
       #(edge_time - $realtime);
@@ -169,14 +176,69 @@ module txls_tb;
     board.fail($sformatf("watchdog: %s still running at %t", test, $realtime));
   end
 
-  // ports that stay fixed in functional mode
+  // scan_clk runs only in a test session, and stops low
+  bit scan_running = 0;
+  real scan_period = 10.0;
+
+  initial begin
+    forever begin
+      wait (scan_running);
+      scan_clk = 1;
+      #(scan_period / 2);
+      scan_clk = 0;
+      #(scan_period / 2);
+    end
+  end
+
+  // the clocks at the domains' ports, scan_clk in both test modes for APB and in shift mode for the flit side
+  wire apb_bus_clk = test_mode ? scan_clk : apb_clk;
+  wire flit_bus_clk = test_mode ? scan_clk : flit_clk;
+
+  int lane_word_changes = 0;
+  logic [655:0] lane_word_seen = '0;
   always @(negedge lane_clk) begin
-    if (board != null && !board.power_on && scan_out !== '0) board.fail("scan_out is not 0 in functional mode");
+    if ({lane_tx_idle, lane_tx_data} !== lane_word_seen) lane_word_changes++;
+    lane_word_seen = {lane_tx_idle, lane_tx_data};
+  end
+
+  // in shift mode every port changes only at a scan_clk edge
+  bit shift_watch = 0;
+  bit chains_moved = 0;
+  int off_edge_changes = 0;
+  realtime scan_rise = 0;
+  logic [691:0] outputs_seen = '0;
+  logic [31:0] scan_out_seen = '0;
+
+  realtime reset_change = 0;
+
+  always @(posedge scan_clk) scan_rise = $realtime;
+
+  // the ready outputs follow a reset input at once
+  always @(posedge lane_rst_n or negedge lane_rst_n or posedge flit_rst_n or negedge flit_rst_n or posedge apb_rst_n or negedge apb_rst_n)
+    reset_change = $realtime;
+
+  always @(negedge scan_clk) begin
+    if (test_mode && scan_en) scan_in = board.random32();
+  end
+
+  always @(negedge lane_clk) begin
+    logic [691:0] outputs;
+    outputs = {lane_tx_idle, lane_tx_data, flit_tlp_ready, flit_dlp_ready, flit_dlp_full, apb_pready, apb_pslverr, apb_prdata};
+    if (shift_watch && outputs !== outputs_seen && $realtime - scan_rise > lane_period && $realtime - reset_change > lane_period)
+      off_edge_changes++;
+    if (shift_watch && scan_out !== scan_out_seen) chains_moved = 1;
+    outputs_seen = outputs;
+    scan_out_seen = scan_out;
+  end
+
+  // chain outputs are gated with scan_en
+  always @(negedge lane_clk) begin
+    if (board != null && !board.power_on && scan_en === 0 && scan_out !== '0) board.fail("scan_out is not 0 while scan_en is 0");
   end
 
   int apb_reset_edges = 0;
-  always @(negedge apb_clk) begin
-    if (!apb_rst_n) begin
+  always @(negedge apb_bus_clk) begin
+    if (!apb_rst_n && !(test_mode && scan_en)) begin
       apb_reset_edges++;
       if (apb_reset_edges >= (board.power_on ? 5 : 2) && apb_pready !== 0) board.fail("apb_pready is 1 during an APB reset");
     end else begin
@@ -192,14 +254,14 @@ module txls_tb;
   task automatic apb_access(input bit write, input logic [7:0] address, input logic [31:0] data,
                             output logic [31:0] read_data, output logic error, input bit at_once = 0);
     int waits = 0;
-    if (!at_once) @(negedge apb_clk);
+    if (!at_once) @(negedge apb_bus_clk);
     apb_psel = 1;
     apb_penable = 0;
     apb_pwrite = write;
     apb_paddr = address;
     apb_pwdata = data;
-    @(posedge apb_clk);
-    @(negedge apb_clk);
+    @(posedge apb_bus_clk);
+    @(negedge apb_bus_clk);
     apb_penable = 1;
     forever begin
       #(apb_period * 0.4);
@@ -208,15 +270,15 @@ module txls_tb;
         board.fail($sformatf("apb_pready is %b in the access phase to %h outside an APB reset", apb_pready, address));
       waits++;
       if (waits > 20) board.fail("APB access never completed");
-      @(negedge apb_clk);
+      @(negedge apb_bus_clk);
     end
     read_data = apb_prdata;
     error = apb_pslverr;
     if ($isunknown(error) || (!write && $isunknown(read_data)))
       board.fail($sformatf("APB response to %h is unknown", address));
-    @(posedge apb_clk);
+    @(posedge apb_bus_clk);
     apb_done = $realtime;
-    @(negedge apb_clk);
+    @(negedge apb_bus_clk);
     apb_psel = 0;
     apb_penable = 0;
   endtask
@@ -261,7 +323,7 @@ module txls_tb;
   // STATUS may be 8 apb_clk cycles late
   task automatic check_status(int width, bit replay_active);
     logic [31:0] value;
-    repeat (10) @(negedge apb_clk);
+    repeat (10) @(negedge apb_bus_clk);
     read_status(value);
     if (int'(value[4:0]) != width) board.fail($sformatf("STATUS.ACTIVE_WIDTH is %0d, lanes run x%0d", value[4:0], width));
     if (value[8] != replay_active) board.fail($sformatf("STATUS.REPLAY_ACTIVE is %b", value[8]));
@@ -422,7 +484,7 @@ module txls_tb;
       @(negedge flit_clk);
     cycles = ($realtime - sent) / flit_period;
     if (board.duplicates == baseline) board.fail($sformatf("no timeout replay within %0d cycles", expected + 2000));
-    if (cycles < expected || cycles > expected + 150)
+    if (cycles < expected || cycles > expected + 40)
       board.fail($sformatf("timeout replay arrived %0.1f cycles after the ACK, REPLAY_TIMEOUT applied is %0d",
                            cycles, expected));
     $display("%t timeout replay arrived %0.1f flit_clk cycles after the ACK (REPLAY_TIMEOUT %0d)",
@@ -966,6 +1028,8 @@ module txls_tb;
 
   task automatic test_config();
     logic [31:0] value;
+    int timeouts [3] = '{160, 100, 135};
+    int intervals [3] = '{22, 34, 26};
 
     // R2: APB reset alone after one write to each domain keeps the applied copies
     check_register(LinkWidth, 16);
@@ -1029,6 +1093,42 @@ module txls_tb;
     flit_reset(64ns);
     flit_cycles(10);
     measure_timeout(110);
+
+    // later writes with no reset between, each applied in turn
+    foreach (timeouts[i]) begin
+      apb_write(ReplayTimeout, timeouts[i]);
+      measure_timeout(timeouts[i]);
+    end
+    foreach (intervals[i]) begin
+      int sets;
+      apb_write(SkpInterval, intervals[i]);
+      sets = board.skp_sets;
+      while (board.skp_sets < sets + 3) flit_cycles(10);
+      if (board.spacing_at_width[16] != intervals[i] * 16 + 16)
+        board.fail($sformatf("SKP spacing %0d after SKP_INTERVAL %0d was written", board.spacing_at_width[16], intervals[i]));
+    end
+
+    // STATUS reads that must change: the width through a lane reset, SEQ_ERROR set and cleared
+    check_status(16, 0);
+    fork
+      lane_reset(300ns);
+    join_none
+    #(150ns);
+    read_status(value);
+    if (value[4:0] != 0) board.fail($sformatf("STATUS.ACTIVE_WIDTH reads %0d 150 ns into a lane reset", value[4:0]));
+    wait (lane_rst_n);
+    wait_active();
+    check_status(16, 0);
+    board.sequence_offset = 3;
+    traffic(0, 0, 0);
+    run_made(board.made + 10);
+    settle();
+    if (!board.expect_seq_error) board.fail("bench sent no sequence gap");
+    check_status(16, 0);
+    flit_reset(64ns);
+    flit_cycles(10);
+    check_status(16, 0);
+    apb_write(SkpInterval, 256);
 
     // an APB reset while the lane domain still waits for its resend
     apb_write(LinkWidth, 4);
@@ -1102,6 +1202,349 @@ module txls_tb;
       board.fail($sformatf("%0d NAKs, %0d duplicates and %0d replays without any error",
                            board.naks_sent, board.duplicates, board.replay_starts));
     check_status(8, 0);
+  endtask
+
+  // test session helpers
+
+  task automatic stop_scan();
+    if (!scan_running) return;
+    @(negedge scan_clk);
+    scan_running = 0;
+    #(scan_period / 2);
+  endtask
+
+  task automatic start_scan();
+    scan_running = 1;
+    @(negedge scan_clk);
+  endtask
+
+  task automatic scan_pulses(int count);
+    repeat (count) begin
+      scan_clk = 1;
+      #(scan_period / 2);
+      scan_clk = 0;
+      #(scan_period / 2);
+    end
+  endtask
+
+  // test_mode changes while scan_clk and apb_clk are both low, so that neither clock mux can glitch
+  task automatic set_test_mode(bit value);
+    if (scan_running || scan_clk) board.fail("test_mode changed while scan_clk was running");
+    if (!apb_hold) @(negedge apb_clk);
+    #(1ns);
+    test_mode = value;
+  endtask
+
+  // test_mode rises right after a SKP ordered set, so that no SKP ordered set falls in the session
+  task automatic enter_session();
+    int seen = board.skp_sets;
+    while (board.skp_sets == seen) @(negedge lane_clk);
+    board.lane_feed = FeedChange;
+    set_test_mode(1);
+    #(100ns);
+    seen = lane_word_changes;
+    #(50ns);
+    if (lane_word_changes != seen) board.fail("the lane outputs still change with test_mode 1 and scan_clk held low");
+  endtask
+
+  task automatic leave_session();
+    set_test_mode(0);
+    #(100ns);
+    @(negedge lane_clk);
+    #(0.05ns);
+    board.lane_feed = FeedLane;
+  endtask
+
+  // scan_en is high only while scan_clk is held low, so that no shift pulse disturbs the functional state
+  task automatic capture(bit read_during, output int pulses);
+    int seen;
+    logic [31:0] value;
+    stop_scan();
+    scan_en = 1;
+    #(10ns);
+    seen = lane_word_changes;
+    scan_en = 0;
+    fork
+      #(60ns);
+      if (read_during) begin
+        start_scan();
+        apb_read(LinkWidth, value);
+        if (value != 16) board.fail($sformatf("LINK_WIDTH reads %0d in capture mode", value));
+      end
+    join
+    stop_scan();
+    pulses = lane_word_changes - seen;
+  endtask
+
+  task automatic check_pulses(int request, int pulses);
+    if (pulses != 2)
+      board.fail($sformatf("capture request %0d gave %0d lane_clk pulses at the lane outputs", request, pulses));
+  endtask
+
+  // transfers on the flit side's clock at the ports, called while that clock is low
+  task automatic bus_tlp(logic [1023:0] data, bit burst_end);
+    u_link.drive_tlp(1, data, burst_end);
+    for (int i = 0; i < 100; i++) begin
+      bit ready = flit_tlp_ready;
+      @(negedge flit_bus_clk);
+      if (ready) begin
+        u_link.drive_tlp(0, data, 0);
+        board.tlp_beat(data, burst_end);
+        return;
+      end
+    end
+    board.fail("a TLP beat was not taken within 100 cycles");
+  endtask
+
+  task automatic bus_dlp(logic [47:0] data);
+    u_link.drive_dlp(1, data);
+    for (int i = 0; i < 100; i++) begin
+      bit ready = flit_dlp_ready;
+      @(negedge flit_bus_clk);
+      if (ready) begin
+        u_link.drive_dlp(0, data);
+        board.dlp_transfer(data);
+        return;
+      end
+    end
+    board.fail("a DLP transfer was not taken within 100 cycles");
+  endtask
+
+  // beats offered until the input has refused eight in a row, not yet passed to the bench's model
+  task automatic bus_fill(ref logic [1023:0] taken [$]);
+    int refused = 0;
+    logic [1023:0] data = u_link.random_beat();
+    taken.delete();
+    u_link.drive_tlp(1, data, 0);
+    while (refused < 8 && taken.size() <= 16) begin
+      bit ready = flit_tlp_ready;
+      @(negedge flit_bus_clk);
+      if (ready) begin
+        taken.push_back(data);
+        refused = 0;
+        data = u_link.random_beat();
+        u_link.drive_tlp(1, data, 0);
+      end else begin
+        refused++;
+      end
+    end
+    u_link.drive_tlp(0, data, 0);
+    if (taken.size() > 16) board.fail("the TLP input took more than 16 beats without a DLP transfer");
+  endtask
+
+  // every area gets its DLP transfer, the last one closed by flit_tlp_end, and all is received and acknowledged
+  task automatic bus_drain();
+    while (board.areas_done > board.sequenced_taken) bus_dlp(u_link.dlp_word(0, board.sequenced_taken));
+    if (board.area_fill > 0) bus_tlp(u_link.random_beat(), 1);
+    while (board.areas_done > board.sequenced_taken) bus_dlp(u_link.dlp_word(0, board.sequenced_taken));
+    for (int i = 0; i < 1000 && !(board.rx_expected == board.made && board.unsequenced.size() == 0); i++)
+      @(negedge flit_bus_clk);
+    if (board.rx_expected != board.made || board.unsequenced.size() != 0)
+      board.fail($sformatf("%0d of %0d FLITs and %0d unsequenced FLITs still due on the lanes",
+                           board.made - board.rx_expected, board.made, board.unsequenced.size()));
+    if (board.made - 1 > board.acked) begin
+      u_link.drive_ack_port(1, 0, 10'(board.seq_of(board.made - 1)));
+      board.ack_sent(0, board.made - 1);
+      @(negedge flit_bus_clk);
+      u_link.drive_ack_port(0, 0, '0);
+    end
+  endtask
+
+  // flit_clk pulses of a capture request, seen as the beats it took from an empty TLP input
+  task automatic count_capture_beats(logic [1023:0] beat, int capacity, int request);
+    logic [1023:0] fill [$];
+    int taken;
+    bus_fill(fill);
+    taken = capacity - fill.size();
+    if (taken != 2)
+      board.fail($sformatf("capture request %0d gave %0d flit_clk pulses, seen as TLP beats taken", request, taken));
+    repeat (taken) board.tlp_beat(beat, 0);
+    foreach (fill[i]) board.tlp_beat(fill[i], 0);
+    bus_drain();
+  endtask
+
+  task automatic test_test_mode();
+    logic [31:0] value;
+    logic [1023:0] fill [$];
+    logic [1023:0] beat;
+    int capacity;
+    int pulses;
+    int changes;
+    int first;
+
+    // functional traffic, all of it received and acknowledged before the link agent stops
+    traffic(10, 10, 20, 1);
+    run_flits(100);
+    settle();
+    board.agent_paused = 1;
+    board.ack_mode = AckManual;
+    @(negedge flit_clk);
+    u_link.drive_ack_port(0, 0, '0);
+
+    // with no DLP transfer the TLP input holds its two skid entries and two ring slots
+    bus_fill(fill);
+    capacity = fill.size();
+    foreach (fill[i]) board.tlp_beat(fill[i], 0);
+    if (capacity != 4) board.fail($sformatf("the TLP input took %0d beats without a DLP transfer", capacity));
+    bus_drain();
+
+    // three capture requests, the first with a TLP beat offered, the second with scan_clk running for an APB read
+    beat = u_link.random_beat();
+    enter_session();
+    u_link.drive_tlp(1, beat, 0);
+    capture(0, pulses);
+    check_pulses(0, pulses);
+    u_link.drive_tlp(0, beat, 0);
+    capture(1, pulses);
+    check_pulses(1, pulses);
+    capture(0, pulses);
+    check_pulses(2, pulses);
+    leave_session();
+    @(negedge flit_clk);
+    count_capture_beats(beat, capacity, 0);
+
+    // flit_clk pulses while scan_clk runs in capture mode
+    beat = u_link.random_beat();
+    enter_session();
+    u_link.drive_tlp(1, beat, 0);
+    capture(1, pulses);
+    check_pulses(3, pulses);
+    u_link.drive_tlp(0, beat, 0);
+    leave_session();
+    @(negedge flit_clk);
+    count_capture_beats(beat, capacity, 3);
+
+    // lanes waiting for their resend of LINK_WIDTH 4 while apb_clk stands still
+    apb_write(LinkWidth, 4);
+    flit_cycles(300);
+    @(negedge apb_clk);
+    apb_hold = 1;
+    lane_reset(32ns);
+    flit_cycles(40);
+    if (board.lanes_active) board.fail("lanes left idle after a lane reset with apb_clk stopped");
+    set_test_mode(1);
+    apb_hold = 0;
+    board.lane_feed = FeedChange;
+
+    // the APB side starts the resend on scan_clk edges and one capture request brings its toggle into the lane domain
+    scan_pulses(8);
+    capture(0, pulses);
+    if (lane_tx_idle !== '1) board.fail("lanes left idle within two capture pulses of a configuration transfer");
+
+    // an APB reset in test mode acts at the first scan_clk edge
+    board.apb_reset_assert();
+    apb_rst_n = 0;
+    #(30ns);
+    if (apb_pready !== 1) board.fail("apb_pready fell in an APB reset in test mode without a scan_clk edge");
+    scan_pulses(1);
+    if (apb_pready !== 0) board.fail("apb_pready is not 0 after the first scan_clk edge of an APB reset in test mode");
+    scan_pulses(3);
+
+    // the lane domain sees that reset too, so it drops the transfer and waits for the resend of the reset values
+    capture(0, pulses);
+    capture(0, pulses);
+    apb_rst_n = 1;
+    apb_reset_end = $realtime;
+    board.apb_reset_release();
+    scan_pulses(1);
+    if (apb_pready !== 1) board.fail("apb_pready is not 1 at the first scan_clk edge after an APB reset in test mode");
+    repeat (12) capture(0, pulses);
+    if (lane_tx_idle !== '1) board.fail("lanes left idle in test mode before the resend that follows an APB reset");
+    leave_session();
+    wait_active();
+    if (board.lane_width != 16)
+      board.fail($sformatf("lanes run x%0d after an APB reset in test mode during their resend, which must carry the reset values",
+                           board.lane_width));
+
+    // a full window, so that flit_dlp_full is 1 when shift mode starts
+    first = board.acked + 1;
+    board.window_guard = 1;
+    board.sequenced_limit = first + 128;
+    board.agent_paused = 0;
+    traffic(0, 0, 0);
+    wait_received(first + 127, 2000);
+    board.traffic_on = 0;
+    flit_cycles(10);
+    if (flit_dlp_full !== 1) board.fail("flit_dlp_full is 0 with 128 FLITs outstanding");
+    board.agent_paused = 1;
+    u_link.drive_tlp(0, '0, 0);
+    u_link.drive_dlp(0, '0);
+    board.window_guard = 0;
+    board.sequenced_limit = -1;
+
+    // shift mode: every port moves only with scan_clk, and the functional state is lost
+    board.lane_feed = FeedOff;
+    set_test_mode(1);
+    scan_en = 1;
+    #(10ns);
+    changes = lane_word_changes;
+    chains_moved = 0;
+    off_edge_changes = 0;
+    shift_watch = 1;
+    start_scan();
+    repeat (20) @(negedge scan_clk);
+    stop_scan();
+    if (lane_word_changes == changes) board.fail("the lane outputs did not move in 20 scan_clk cycles of shift mode");
+
+    board.lane_reset_assert();
+    board.flit_reset_assert();
+    board.apb_reset_assert();
+    lane_rst_n = 0;
+    flit_rst_n = 0;
+    apb_rst_n = 0;
+    #(30ns);
+    scan_pulses(4);
+    shift_watch = 0;
+    if (off_edge_changes != 0) board.fail($sformatf("%0d output changes between scan_clk edges in shift mode", off_edge_changes));
+
+    // registers take their D inputs in the RTL, where a synchronous reset acts, and the chains shift in a netlist
+    if (chains_moved) begin
+      $display("%t shift mode seen at the scan chain outputs", $realtime);
+    end else begin
+      if (flit_tlp_ready !== 0 || flit_dlp_ready !== 0) board.fail("ready outputs are not 0 after scan_clk edges of a flit reset in shift mode");
+      if (apb_pready !== 0) board.fail("apb_pready is not 0 after scan_clk edges of an APB reset in shift mode");
+      if (lane_tx_idle !== '1 || lane_tx_data !== '0) board.fail("lanes not idle and zero after scan_clk edges of a lane reset in shift mode");
+    end
+
+    // the scan_clk edges reset the flit registers, so the window is empty when the flit reset ends between edges
+    flit_rst_n = 1;
+    board.flit_reset_release();
+    #(20ns);
+    if (!chains_moved && flit_dlp_full !== 0)
+      board.fail("flit_dlp_full is 1 after a flit reset with scan_clk edges in shift mode");
+    board.flit_reset_assert();
+    flit_rst_n = 0;
+    #(10ns);
+
+    // a last capture request, then functional mode with the resets still asserted
+    scan_en = 0;
+    #(60ns);
+    set_test_mode(0);
+    #(60ns);
+    board.lane_feed = FeedLane;
+    #(40ns);
+    fork
+      begin
+        lane_rst_n = 1;
+        board.lane_reset_release();
+      end
+      begin
+        flit_rst_n = 1;
+        board.flit_reset_release();
+      end
+      begin
+        apb_rst_n = 1;
+        apb_reset_end = $realtime;
+        board.apb_reset_release();
+      end
+    join
+    wait_active();
+    board.ack_mode = AckAuto;
+    board.agent_paused = 0;
+    traffic(10, 10, 20, 1);
+    run_flits(150);
+    settle();
+    check_status(16, 0);
   endtask
 
   // run
@@ -1179,6 +1622,7 @@ module txls_tb;
       "flit_reset": test_flit_reset();
       "config": test_config();
       "wraps": test_wraps();
+      "test_mode": test_test_mode();
       default: board.fail($sformatf("unknown test %s", test));
     endcase
 

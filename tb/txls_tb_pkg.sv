@@ -19,6 +19,11 @@ package txls_tb_pkg;
   localparam int AckManual = 1;
   localparam int AckSilent = 2;
 
+  // lane checker sampling, at every lane_clk cycle or at each change of the lane words
+  localparam int FeedLane = 0;
+  localparam int FeedChange = 1;
+  localparam int FeedOff = 2;
+
   logic [63:0] crc_table [256];
   logic [22:0] lfsr_next [3][256];
   logic [7:0] lfsr_key [3][256];
@@ -203,6 +208,10 @@ package txls_tb_pkg;
     bit log_on;
     bit trace;
 
+    // test session
+    bit agent_paused;
+    int lane_feed;
+
     // lane side
     bit lanes_armed;
     bit power_on;
@@ -281,6 +290,8 @@ package txls_tb_pkg;
       reg_skp = 256;
       reg_timeout = 4096;
       timeout_floor = 4096;
+      agent_paused = 0;
+      lane_feed = FeedLane;
       clear_epoch();
     endfunction
 
@@ -474,6 +485,8 @@ package txls_tb_pkg;
       dlp_taken++;
       if (data[15]) begin
         unsequenced_t entry;
+        // the sequence field is replaced by X, the number of the next sequenced FLIT
+        data[9:0] = 10'(seq_of(sequenced_taken));
         entry.body = {data, area_t'(0)};
         entry.preceding = sequenced_taken;
         entry.t = $realtime;
@@ -646,6 +659,13 @@ package txls_tb_pkg;
         end
       end
       if (index < 0) begin
+        foreach (unsequenced[i]) begin
+          body_t given = unsequenced[i].body;
+          given[8*236 +: 10] = body[8*236 +: 10];
+          if (given == body)
+            fail($sformatf("unsequenced FLIT at %t carries %0d in bits 9:0, X is %0d", start,
+                           body[8*236 +: 10], unsequenced[i].body[8*236 +: 10]));
+        end
         fail($sformatf("unsequenced FLIT at %t matches no transfer still due", start));
         return;
       end
