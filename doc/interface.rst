@@ -79,9 +79,10 @@ FLIT input
 
 A TLP beat moves when flit_tlp_valid and flit_tlp_ready are both 1 at a
 rising flit_clk edge. The link layer holds data and valid until the beat
-moves. flit_tlp_ready comes from a register and never depends on the inputs
-in the same cycle. A DLP transfer moves the same way on flit_dlp_valid and
-flit_dlp_ready.
+moves. flit_tlp_ready comes from a register and never depends on the other
+inputs in the same cycle. It falls as soon as flit_rst_n is asserted, without
+a clock edge, because the flit domain's reset synchronizer asserts at once.
+A DLP transfer moves the same way on flit_dlp_valid and flit_dlp_ready.
 
 FLITs are made in the order of the DLP transfers. A sequenced transfer
 (flit_dlp_data[15] = 0) takes the next TLP area of the stream, and an
