@@ -5,8 +5,10 @@ Each row is one run of the flow on the full design, at the slow corner for
 setup and the fast and slow corners for hold, with placement parasitics until
 the design is routed. WNS is the worst of func and capture modes per clock.
 The records beside this page give the cause and fix of each run that decided
-something. place.png is the placed layout of the last row, drawn by
-``make place-picture`` and reduced to 800 pixels wide by ``make runs-picture``.
+something. place.png and final.png are the placed and routed layouts of the
+last row, drawn by ``make place-picture`` and ``make route-picture`` and
+reduced to 800 pixels wide by ``make runs-picture``. signoff.csv holds the
+figures of the last whole sign-off run, written by its ``--record``.
 
 .. list-table::
    :header-rows: 1
@@ -78,7 +80,7 @@ something. place.png is the placed layout of the last row, drawn by
      - 70,499 synthesized
      - 63.5%
    * - `flow-2 <signoff-2.rst>`_
-     - 03a2643
+     - 03a2643 with afaea78
      - final (routed, ECO, GDS), flow's own extraction
      - +21.3 / 0
      - +14.9 / 0
@@ -87,4 +89,15 @@ something. place.png is the placed layout of the last row, drawn by
      - 0
      - 0
      - 92,722 logic cells in the final layout
+     - 63.3%
+   * - `signoff-2 <signoff-2.rst>`_
+     - 0068eb5
+     - whole sign-off on the flow-2 layout, PASS
+     - +28.8, worst of every clock, mode and corner
+     - (in the lane_clk figure)
+     - (in the lane_clk figure)
+     - +13.7
+     - 0
+     - 0
+     - 70,494 synthesized
      - 63.3%

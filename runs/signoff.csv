@@ -1,0 +1,16 @@
+name,figure,value
+txls,bench_cycles,6748
+txls,bench_flits_per_kcycle,498
+txls,cell_area_um2,14225.4
+txls,core_area_um2,46209.8
+txls,die_area_um2,48358.1
+txls,excepted_endpoints,6518
+txls,exceptions,34
+txls,hold_slack_ns,0.013729
+txls,max_delays_ns,11.625
+txls,period_ns,0.625
+txls,power_mw,306.815
+txls,setup_slack_ns,0.028819
+txls,synth_cells,70494
+txls,timed_endpoints,107416
+txls,wire_length_um,1.40621e+06

@@ -18,38 +18,41 @@ tests that cover them are in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-The design is **not signed off**: no whole sign-off run has been made yet.
-The RTL, the testbench and the flow through clock trees, routing, an ECO
-stage and GDS are in place at full size. Routed figures below come from the
-flow's own extracted timing at commit 941d41a (runs/route-1.rst); placed
-figures from commit c163fde. Every figure that rests on the SRAM macros is an
-estimate, because they have only a typical Liberty view. The clock tree,
-SLVT, IR-drop and scan figures come from the project's checks run on earlier
-databases of the same flow during this work, not yet on the final one.
+The design is **signed off**: the whole sign-off run of commit 0068eb5 ended
+in SIGNOFF PASS in every mode (func, shift, capture) at SS, TT and FF
+(runs/signoff-2.rst, figures in runs/signoff.csv), and the project's own
+checks passed on the same layout. The figures below come from that run and
+that layout, built by the flow of commit 0068eb5. Every figure that rests on
+the SRAM macros is an estimate, because they have only abstract views and a
+typical Liberty view.
+
+RTL freeze is at commit afaea78. From then on an RTL change needs a reason
+from a report, a review or a failing test, recorded in runs/.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| lane_clk setup (SS, 5% OCV, 20 ps uncertainty) | 625 ps | WNS +64.8 ps routed, func and capture | runs/route-1.rst |
-| flit_clk setup (SS, 5% OCV, 30 ps uncertainty) | 1000 ps | WNS +23.7 ps routed, func and capture | runs/route-1.rst |
-| scan_clk setup, shift and capture | 10 ns | WNS +421.7 ps routed | runs/route-1.rst |
-| hold (FF and SS, 10 ps) | met | WNS +15.1 ps routed | runs/route-1.rst |
-| router DRC, unrouted nets | 0 | 0, 0 | runs/route-1.rst |
+| setup, all clocks (5% OCV, with uncertainty) | 0 ps slack | +28.8 ps (func and capture, SS) | sign-off, runs/signoff-2.rst |
+| hold | 0 ps slack | +13.7 ps (FF) | sign-off |
+| port skew, clock slew | 31.25 ps lane, 50 ps flit; 60 ps | at most 11.2 ps; 27.5 ps | sign-off clocks |
+| insertion delay, skew per domain and mode | 380 ps (90 in the controller), 60 ps | at most 321.5 ps (49.0 ps), 28.6 ps at SS and FF | tests/check_clocks.py |
+| static IR drop | 3% per rail | VDD 2.64%, VSS 2.53% with 306.8 mW at SS | sign-off ir, doc/plan.rst, Power and drop |
+| DRC, LVS, routing, antennas | pass | pass, pass, pass, no rules in the kit | sign-off |
 | sustained x16 throughput | at least 495 FLITs per 1000 flit_clk cycles | 498 | bench run test=workload |
-| cells | about 82,000 | 70,660 synthesized, 82,684 placed | runs/place-1.rst |
+| coverage, all runs | 90% of lines and branches | 99.3% of lines, 99.1% of branches | sign-off coverage |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | sign-off mutants |
+| cells | about 82,000 | 70,494 synthesized, 92,722 logic cells in the final layout | sign-off size, tests/check_vt.py |
 | starting utilization, outline | 56%, 3:1, long edge north | 56.17%, 372.9 x 123.9 um core | tests/check_floorplan.py |
-| SLVT share | at most 28% | 8.8% after the clock tree (check_vt) | tests/check_vt.py |
-| insertion delay, skew | 380 ps, 60 ps | up to 329 ps and 19.8 ps after the clock tree, placement parasitics | tests/check_clocks.tcl |
-| lane latency | at most 8 lane_clk cycles | 7 by the pipeline table; 5 to 6 register stages on every lane of the netlist | tests/check_latency.py |
-| static IR drop | 3% per rail | 2.15% estimated on the placed design, sign-off not run | doc/plan.rst, Power grid |
-| scan | 32 chains, none crossing a domain | 32 chains (apb 1, flit 18, lane 13), each traced from scan_in to scan_out in one domain on the placed DEF of a clean build | tests/check_floorplan.py |
-| mutants | 85% of 30, 14 of 20 in control | 24 of 30 (80%), 17 of 20 | signoff/pending |
-| DRC, LVS, antennas, whole sign-off | pass | not run | |
+| SLVT share | at most 28% | 6.9% of logic cells | tests/check_vt.py |
+| lane latency | at most 8 lane_clk cycles | at most 6 register stages on every lane of the netlist | tests/check_latency.py |
+| scan | 32 chains, none crossing a domain | 32 chains (apb 1, flit 18, lane 13) traced in one domain each, and every bit flushed through all of them on the final netlist | tests/check_floorplan.py, tests/scan_shift.sh |
+| four-state reset | no unknown control output after reset | none, on RTL and on the netlist | tests/four_state.sh |
 
-`make ci` passed from a clean checkout of commit c834696 in 19 minutes, with
-the mutant check open as listed (runs/ci-1.rst has the run before it).
-
-Open items are listed in [signoff/pending](signoff/pending) and in the run
-records under [runs/](runs/README.rst).
+Two items stay listed in [signoff/pending](signoff/pending), both about the
+locked limits: the planned size in the lock (164,000 cells) is twice the
+requirements' 82,000, and the sign-off adds the locked macro power (12 and
+3 mW) to the macros' own Liberty power, so it counts 222.9 mW of macro power
+where the requirements count 96 mW. The power grid is designed for the larger
+count. The run records under [runs/](runs/README.rst) give the history.
 
 ## Building and testing
 
@@ -58,12 +61,16 @@ The test command, which `.ci/run` calls, is:
     make ci
 
 It runs the bench through the sign-off command (`signoff run --only
-lock,design,bench,mutants`), the reference model's unit tests, the clock
-controller simulation, the flow at full size through routing and the ECO
+lock,design,bench,mutants,coverage`), the reference model's unit tests, the
+clock controller simulation, the flow at full size through routing and the ECO
 stage, the equivalence proof of the final netlist against the RTL, the sign-off
 command's early constraint check on the placed DEF, and the project's own
-floorplan and flow checks. `make model` runs the replay protocol models
-(outside CI). `make signoff` runs the whole sign-off.
+checks (floorplan, flow, clock trees, threshold mix, latency, scan flush,
+four-state run, bump feed points), each with a bad case that must fail.
+`make model` runs the replay protocol models (outside CI). `make signoff`
+builds whatever the build lacks up to GDS, runs the whole sign-off and then
+every own check. `make bumps` writes the power feed points again after the
+core or the M9 straps move.
 
 The project needs the installed sign-off command `signoff`, the OpenROAD flow
 scripts in `$FLOW_HOME`, Verilator, and the synthesis, place-and-route,
