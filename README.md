@@ -47,6 +47,10 @@ from a report, a review or a failing test, recorded in runs/.
 | scan | 32 chains, none crossing a domain | 32 chains (apb 1, flit 18, lane 13) traced in one domain each, and every bit flushed through all of them on the final netlist | tests/check_floorplan.py, tests/scan_shift.sh |
 | four-state reset | no unknown control output after reset | none, on RTL and on the netlist | tests/four_state.sh |
 
+`make ci` passed from a clean checkout of commit 867bf80 in 13 minutes, and
+its final netlist and timing were identical to the signed-off build
+(runs/ci-2.rst).
+
 Two items stay listed in [signoff/pending](signoff/pending), both about the
 locked limits: the planned size in the lock (164,000 cells) is twice the
 requirements' 82,000, and the sign-off adds the locked macro power (12 and
