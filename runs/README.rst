@@ -101,3 +101,14 @@ figures of the last whole sign-off run, written by its ``--record``.
      - 0
      - 70,494 synthesized
      - 63.3%
+   * - `ci-2 <ci-2.rst>`_
+     - 867bf80
+     - landing check from a clean clone, passed
+     - +21.3 / 0 (flow's own extraction)
+     - +14.9 / 0
+     - +433.2
+     - +15.1
+     - 0
+     - 0
+     - 70,494 synthesized
+     - 63.3%
