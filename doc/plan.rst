@@ -682,8 +682,10 @@ along the south edge, about 32 W/mm2, and the worst drop of each rail lies on
 them or on the clock buffers beside them. The spreading from a bump to the
 RAMs runs in M8, which is only 0.4 ohm per square, so the drop follows the
 distance from each RAM to the nearest bump of each rail. The bump map was
-chosen with the sign-off's own IR check on the routed layout of commit
-03a2643, in this order:
+chosen with the sign-off's own IR check on the flow-2 layout
+(runs/signoff-2.rst). Two more tries are left out of the table: 40 um rows
+with one point per strap (4.42% and 6.25%) and the eastern bump given to VSS
+with a 17.7 um pad (3.10% and 2.30%).
 
 ============================================== ========= =========
 bump map                                       VDD       VSS
@@ -704,7 +706,7 @@ as above, VDD bump over the eastern RAM        2.50%     3.07%
 A staggered array leaves the RAM row with bumps of one rail only, and a single
 feed point per strap overstates the drop under a pad. The 17.7 um pads do not
 fit between neighbours 20 or 22.5 um apart, because a pad must stay at about
-0.6 of the bump pitch, so the later rows size the pad to the pitch. The 40 um array is the widest that meets 3% on both rails, with a
+0.6 of the bump pitch, so the later rows size the pad to the pitch. Of the arrays tried with a pad sized to the pitch, the 40 um one is the only one that meets 3% on both rails, with a
 reserve of 0.36% for ECOs. With the specification's macro power alone
 (96 mW) the router's own analysis gave 2.15% for the 50 um staggered array
 on the placed design, so the finer pitch is the cost of the Liberty clock power that the

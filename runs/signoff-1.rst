@@ -47,9 +47,9 @@ macro_mw figures (12 and 3 mW) are added to the macros' own Liberty power,
 which gives each staging RAM about 10.3 mW instead of 3 mW. The sixteen
 staging RAMs then draw about 165 mW in a strip of 184 x 28 um along the
 south edge, and the worst drop of both rails lies on them. Cells next to them
-drop 3.9% on VDD, the rest of the core about 1.3% on average. This is listed
-in signoff/pending (lock_macro_power and the two drop items), and the bump
-map is reworked in runs/signoff-2.rst.
+drop 3.9% on VDD, the rest of the core about 1.3% on average. The lock's
+count stands in signoff/pending (lock_macro_power), and the bump map was
+reworked for it (doc/plan.rst, Power and drop, and runs/signoff-2.rst).
 
 Record. The sign-off keeps its figures in runs/signoff.csv, which only a run
 with ``--record`` writes.
