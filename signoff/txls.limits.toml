@@ -78,3 +78,8 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_flits_per_kcycle"
 min = 495
+
+# outline at the starting utilization of 56%, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 48500
