@@ -3,6 +3,7 @@ SHELL := /bin/bash
 
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG = signoff/txls.toml
+SIGNOFF_FLAGS ?=
 
 include tools/tools.mk
 include flow/flow.mk
@@ -39,7 +40,7 @@ TXLS_OWN_CHECKS = check-floorplan check-flow check-clocks check-vt check-latency
 
 signoff: gds
 	@status=0; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(TXLS_OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
