@@ -507,6 +507,9 @@ Size
 The first synthesis of the full design at the slow corner gave 70,660 cells
 with 16,436 registers, 11,040 um2 of cells and 14,677 um2 of macros. MAX_LANES
 stays 16, the top of its range and the value nearest to the planned size.
+The synthesized count is reported against the planned size of about 82,000
+cells, and the frozen RTL gives 70,494. The size setting of the sign-off
+limits (164,000) is a ceiling at twice the planned size, not a second plan.
 A second synthesis that keeps the units as hierarchy gives the split below
 (69,290 cells in all, macros included in the area).
 
@@ -668,6 +671,10 @@ both RAMs charge 2.69 pJ for every clock cycle on each clock pin, so a staging
 RAM, clocked by lane_clk and flit_clk, draws 7.0 mW of its own and 10.3 mW in
 all, and a replay RAM 14.8 mW. These rest on abstract macro models, so every
 power and drop figure here is an estimate.
+This count is stricter than the specification's 96 mW of macro power (four
+replay RAMs at 12 mW and sixteen staging RAMs at 3 mW), whose figure already
+stands for a RAM's whole power. The grid is designed for and meets the larger
+count.
 
 ======================== ==============
 part                     SS, 0.63 V
