@@ -46,7 +46,8 @@ signoff: gds
 	done; \
 	exit $$status
 
-# the small picture kept in runs/
-runs-picture: $(TXLS_BUILD)/place.png $(TXLS_BUILD)/final.png
+# the pictures kept in runs/
+runs-picture: $(TXLS_BUILD)/place.png $(TXLS_BUILD)/final.png $(TXLS_BUILD)/floorplan.png
 	convert $< -resize 800x -colors 64 runs/place.png
 	convert $(TXLS_BUILD)/final.png -resize 800x -colors 64 runs/final.png
+	cp $(TXLS_BUILD)/floorplan.png runs/floorplan.png

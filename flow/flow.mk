@@ -90,6 +90,13 @@ $(TXLS_BUILD)/final.png: $(TXLS_BUILD)/final.def flow/route_picture.tcl
 	TXLS_LEFS="$(TXLS_LEFS)" TXLS_DEF=$(abspath $<) TXLS_IMAGE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit flow/route_picture.tcl > $@.log 2>&1
 
+# floorplan picture of the final layout, cells coloured by unit
+.PHONY: floorplan-picture
+floorplan-picture: $(TXLS_BUILD)/floorplan.png
+
+$(TXLS_BUILD)/floorplan.png: $(TXLS_BUILD)/final.def flow/unit_picture.py
+	$(or $(PYTHON_EXE),python3) flow/unit_picture.py --def $< --lef $(TXLS_LEFS) --out $@ > $@.log
+
 check-floorplan: $(TXLS_BUILD)/place.def
 	python3 tests/check_floorplan.py --def $< --netlist $(TXLS_NETLIST) --config flow/config.mk --chains $(TXLS_RESULTS)/scan_chains.txt
 
