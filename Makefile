@@ -25,9 +25,11 @@ bench:
 occ-sim:
 	tests/run_occ.sh
 
-# the controller simulation must reject a window of three pulses
+# the controller simulation must reject a window of three pulses and a wait that ignores a change of test_mode
 occ-sim-bad:
 	! tests/run_occ.sh --controller tests/cases/occ_bad_window.sv --seeds 1
+	! tests/run_occ.sh --controller tests/cases/occ_bad_functional_wait.sv --seeds 1
+	! tests/run_occ.sh --controller tests/cases/occ_bad_capture_wait.sv --seeds 1
 
 test-model:
 	python3 -m unittest discover -s tests -p 'test_*.py'

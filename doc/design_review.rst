@@ -142,7 +142,9 @@ Findings
      - test_mode is synchronized on both sides, the fast side waits 10 ns
        after the shift side reads off, and the shift gate opens two scan_clk
        cycles after the fast side reads off.
-     - clock controller simulation at swept phases (tests/occ_tb.sv)
+     - clock controller simulation (tests/occ_tb.sv): capture requests and
+       mode changes at swept phases, and test_mode changing within the
+       functional and the capture wait
 
    * - M1
      - Found by the replay link model: a replayed FLIT carries a stale ACK

@@ -422,7 +422,8 @@ domain reset never stops that domain's clock, which its synchronous resets
 need. The controller's two gates have their test enable tied to 0, because
 scan_en on the fast gate would pass the fast clock in shift mode. A capture
 request is taken only while the fast side is off, and test_mode falling
-during the wait cancels it. Once the pulses have started both are given.
+during the capture wait cancels it. test_mode rising during the functional
+wait likewise ends that wait without opening the gate. Once the pulses have started both are given.
 
 Both gates change their enable only while their own clock is low (the ICG
 latch), and each side opens only after the other has closed, so neither

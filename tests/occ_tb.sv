@@ -20,10 +20,12 @@ module occ_tb;
 
   int requests = 400;
   int sweeps = 48;
+  int wait_points = 64;
   int seed = 1;
   int errors = 0;
   int captures_checked = 0;
   int transitions_checked = 0;
+  int wait_changes_checked = 0;
   bit watching = 1'b0;
   bit seeded = 1'b0;
   logic [31:0] random_state;
@@ -36,6 +38,11 @@ module occ_tb;
   real last_fast_fall [DOMAINS];
   real first_scan_rise [DOMAINS];
   real scan_rise_time [$];
+  real fast_rise_log [DOMAINS][$];
+  bit last_was_fast [DOMAINS];
+  bit last_was_scan [DOMAINS];
+  int fast_to_scan [DOMAINS];
+  int scan_to_fast [DOMAINS];
 
   clock_controller #(
     .WAIT_CYCLES (16)
@@ -69,6 +76,10 @@ module occ_tb;
 
   function automatic string name_of(int domain);
     return domain == 0 ? "lane" : "flit";
+  endfunction
+
+  function automatic real fraction_of(real value);
+    return value - $floor(value);
   endfunction
 
   function automatic real magnitude(real value);
@@ -133,12 +144,23 @@ module occ_tb;
       if (watching) begin
         if (magnitude(width - period_of(d) / 2.0) < TOLERANCE) begin
           fast_pulses[d]++;
+          fast_rise_log[d].push_back(last_rise[d]);
+          if (last_was_scan[d]) begin
+            scan_to_fast[d]++;
+          end
+          last_was_fast[d] = 1'b1;
+          last_was_scan[d] = 1'b0;
           if (first_fast_rise[d] < 0.0) begin
             first_fast_rise[d] = last_rise[d];
           end
           last_fast_fall[d] = $realtime;
         end else if (magnitude(width - SCAN_HALF) < TOLERANCE) begin
           scan_pulses[d]++;
+          if (last_was_fast[d]) begin
+            fast_to_scan[d]++;
+          end
+          last_was_fast[d] = 1'b0;
+          last_was_scan[d] = 1'b1;
           if (first_scan_rise[d] < 0.0) begin
             first_scan_rise[d] = last_rise[d];
           end
@@ -155,6 +177,17 @@ module occ_tb;
       end
     end
   end
+
+  function automatic int fast_pulses_between(int domain, real from, real to);
+    int count;
+    count = 0;
+    for (int index = 0; index < fast_rise_log[domain].size(); index++) begin
+      if (fast_rise_log[domain][index] >= from && fast_rise_log[domain][index] < to) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
 
   function automatic void clear_marks();
     for (int d = 0; d < DOMAINS; d++) begin
@@ -251,15 +284,12 @@ module occ_tb;
     expect_counts(fast_before, scan_before, 0, cycles, where);
   endtask
 
-  // func to test mode with scan_en at the given level, test_mode at a swept phase
-  task automatic enter_test(bit scan_enable, real fast_phase, real scan_start, string where);
+  // test_mode rises now, scan_clk starts after scan_start and runs ten cycles
+  task automatic raise_test_mode(bit scan_enable, real scan_start, string where, bit capture_pending = 1'b0);
     real rise;
     int fast_before [DOMAINS];
     int scan_before [DOMAINS];
 
-    scan_en = scan_enable;
-    @(posedge flit_clk);
-    #(fast_phase);
     clear_marks();
     fast_before = fast_pulses;
     scan_before = scan_pulses;
@@ -272,7 +302,7 @@ module occ_tb;
     end
 
     for (int d = 0; d < DOMAINS; d++) begin
-      if (fast_pulses[d] != fast_before[d] && last_fast_fall[d] > rise + 5.0 * period_of(d)) begin
+      if (!capture_pending && fast_pulses[d] != fast_before[d] && last_fast_fall[d] > rise + 5.0 * period_of(d)) begin
         fail(d, $sformatf("%s: fast clock still running %0.3f ns after test_mode rose", where, (last_fast_fall[d] - rise) / 1000.0));
       end
       if (!scan_enable && scan_pulses[d] != scan_before[d]) begin
@@ -294,6 +324,14 @@ module occ_tb;
         end
       end
     end
+  endtask
+
+  // func to test mode with scan_en at the given level, test_mode at a swept phase
+  task automatic enter_test(bit scan_enable, real fast_phase, real scan_start, string where);
+    scan_en = scan_enable;
+    @(posedge flit_clk);
+    #(fast_phase);
+    raise_test_mode(scan_enable, scan_start, where);
   endtask
 
   // test to func mode, test_mode falling at a swept point of the scan_clk low phase
@@ -330,9 +368,166 @@ module occ_tb;
     transitions_checked++;
   endtask
 
+  task automatic clear_rise_log();
+    for (int d = 0; d < DOMAINS; d++) begin
+      fast_rise_log[d].delete();
+    end
+  endtask
+
+  // no functional pulse may start within the wait after test_mode fell
+  task automatic expect_wait_kept(real fall, string where);
+    for (int d = 0; d < DOMAINS; d++) begin
+      if (fast_pulses_between(d, fall, fall + wait_of(d) * period_of(d) - TOLERANCE) != 0) begin
+        fail(d, $sformatf("%s: fast pulse within the wait after test_mode fell", where));
+      end
+    end
+  endtask
+
+  // from shift mode, test_mode falls and rises again at a swept point of the functional wait
+  task automatic functional_wait_change(bit scan_enable, real fast_phase, real scan_phase, real offset, real width,
+                                        bit leave_again, real scan_start, string where);
+    real fall;
+    real rise;
+    real second_fall;
+
+    if (!scan_enable) begin
+      capture({where, ", capture before leaving"}, 1'b1, 1'b0);
+    end
+    clear_rise_log();
+    @(posedge flit_clk);
+    #(fast_phase);
+    scan_clk = 1'b1;
+    #(SCAN_HALF);
+    scan_clk = 1'b0;
+    #(scan_phase);
+    fall = $realtime;
+    test_mode = 1'b0;
+    #(offset);
+    rise = $realtime;
+
+    if (!leave_again) begin
+      raise_test_mode(scan_enable, scan_start, {where, ", entering within the wait"});
+      expect_wait_kept(fall, where);
+      if (!scan_enable) begin
+        scan_cycle_then_set(1'b1, 0.0);
+        shift(3, {where, ", shift after entering"});
+      end
+    end else begin
+      test_mode = 1'b1;
+      #(width);
+      second_fall = $realtime;
+      test_mode = 1'b0;
+      scan_en = 1'b0;
+      #(30000.0);
+      expect_wait_kept(fall, where);
+
+      // a test_mode pulse shorter than a fast cycle can pass the synchronizer unseen
+      for (int d = 0; d < DOMAINS; d++) begin
+        real stopped;
+        stopped = rise + 5.0 * period_of(d);
+        if (width > period_of(d) + TOLERANCE &&
+            fast_pulses_between(d, stopped, second_fall + wait_of(d) * period_of(d) - TOLERANCE) != 0) begin
+          fail(d, $sformatf("%s: fast pulse between test_mode rising and the wait after it fell again", where));
+        end
+      end
+      expect_functional({where, ", functional after leaving again"});
+    end
+    wait_changes_checked++;
+  endtask
+
+  // from shift mode, a capture request and then test_mode falling at a swept point of the capture wait
+  task automatic capture_wait_change(real fast_phase, real offset, real width, bit enter_again, bit scan_running,
+                                     real scan_start, string where);
+    real skew;
+    real request;
+    real fall;
+    real rise;
+    real next_rise;
+
+    clear_rise_log();
+    skew = random_delay(SCAN_HALF / 10.0);
+    @(posedge flit_clk);
+    #(fast_phase);
+    scan_clk = 1'b1;
+    #(SCAN_HALF);
+    scan_clk = 1'b0;
+    #(skew);
+    request = $realtime;
+    scan_en = 1'b0;
+
+    // scan_clk stops in time to be low when test_mode falls
+    fall = request + offset;
+    next_rise = request - skew + SCAN_HALF;
+    while (scan_running && next_rise + SCAN_HALF < fall) begin
+      #(next_rise - $realtime);
+      scan_clk = 1'b1;
+      #(SCAN_HALF);
+      scan_clk = 1'b0;
+      next_rise += 2.0 * SCAN_HALF;
+    end
+    #(fall - $realtime);
+    test_mode = 1'b0;
+
+    if (enter_again) begin
+      #(width);
+      rise = $realtime;
+      raise_test_mode(1'b0, scan_start, {where, ", entering again"}, 1'b1);
+
+      // once test_mode has been seen low the fast clock stops soon after it rises, and a pair that
+      // comes later is only possible for a low pulse shorter than a fast cycle, which can pass unseen
+      for (int d = 0; d < DOMAINS; d++) begin
+        real stopped;
+        real pair_end;
+        int total;
+        stopped = rise + 5.0 * period_of(d);
+        pair_end = request + (wait_of(d) + 4) * period_of(d);
+        total = fast_pulses_between(d, request, $realtime);
+        if (width > period_of(d) + TOLERANCE) begin
+          if (fast_pulses_between(d, stopped, $realtime) != 0) begin
+            fail(d, $sformatf("%s: fast pulse more than five cycles after test_mode rose", where));
+          end
+        end else begin
+          if (fast_pulses_between(d, stopped > pair_end ? stopped : pair_end, $realtime) != 0) begin
+            fail(d, $sformatf("%s: fast pulse after test_mode rose, later than a capture pair", where));
+          end
+          if (total != 0 && total != 2) begin
+            fail(d, $sformatf("%s: %0d fast pulses after a short low pulse of test_mode", where, total));
+          end
+        end
+      end
+    end else begin
+      #(30000.0);
+    end
+
+    // the pair is cancelled early in the wait and given once started, with a fast cycle of margin either side
+    for (int d = 0; d < DOMAINS; d++) begin
+      int pulses;
+      bit seen;
+      pulses = fast_pulses_between(d, request, fall + wait_of(d) * period_of(d) - TOLERANCE);
+      seen = !enter_again || width > period_of(d) + TOLERANCE;
+      if (seen && pulses != 0 && pulses != 2) begin
+        fail(d, $sformatf("%s: %0d fast pulses from the request to the end of the wait after test_mode fell", where, pulses));
+      end else if (seen && pulses != 0 && offset < (wait_of(d) - 3) * period_of(d)) begin
+        fail(d, $sformatf("%s: capture not cancelled by test_mode falling %0.3f ns after the request", where, offset / 1000.0));
+      end else if (pulses != 2 && offset > wait_of(d) * period_of(d)) begin
+        fail(d, $sformatf("%s: capture pulses lost when test_mode fell %0.3f ns after the request", where, offset / 1000.0));
+      end
+    end
+
+    if (enter_again) begin
+      scan_cycle_then_set(1'b1, 0.0);
+      shift(3, {where, ", shift after entering again"});
+      capture({where, ", capture after entering again"}, 1'b1);
+    end else begin
+      expect_functional({where, ", functional after the cancelled capture"});
+    end
+    wait_changes_checked++;
+  endtask
+
   initial begin
     void'($value$plusargs("requests=%d", requests));
     void'($value$plusargs("sweeps=%d", sweeps));
+    void'($value$plusargs("wait_points=%d", wait_points));
     void'($value$plusargs("seed=%d", seed));
     random_state = 32'h9E3779B9 ^ seed;
     seeded = 1'b1;
@@ -342,6 +537,10 @@ module occ_tb;
       last_rise[d] = 0.0;
       last_fall[d] = 0.0;
       last_fast_fall[d] = 0.0;
+      last_was_fast[d] = 1'b0;
+      last_was_scan[d] = 1'b0;
+      fast_to_scan[d] = 0;
+      scan_to_fast[d] = 0;
     end
     clear_marks();
 
@@ -396,11 +595,50 @@ module occ_tb;
       end
     end
 
+    // mode changes within the functional and capture waits
+    enter_test(1'b1, random_delay(5000.0), random_delay(SCAN_HALF), "entering shift before the waits");
+    shift(2, "shift before the waits");
+    for (int point = 0; point < wait_points; point++) begin
+      real offset;
+      real width;
+      real fast_phase;
+      real scan_phase;
+      real scan_start;
+      string where;
+
+      // the test_mode change walks from before either wait starts to after both end, and each phase
+      // steps by its own irrational fraction of its range, so that any number of points spreads evenly
+      offset = 16000.0 * real'(point) / real'(wait_points);
+      fast_phase = 5000.0 * fraction_of(0.6180339887 * real'(point));
+      scan_phase = SCAN_HALF * fraction_of(0.4142135624 * real'(point));
+      scan_start = 2.0 * SCAN_HALF * fraction_of(0.7320508076 * real'(point));
+      width = 200.0 + 11800.0 * fraction_of(0.6457513111 * real'(point));
+      where = $sformatf("wait point %0d", point);
+
+      capture_wait_change(fast_phase, offset, width, 1'b0, point % 2 == 0, scan_start, {where, ", leaving in the capture wait"});
+      enter_test(1'b1, 5000.0 - fast_phase, scan_start, {where, ", entering"});
+      shift(2, {where, ", shift"});
+      functional_wait_change(point % 2 == 1, fast_phase, scan_phase, offset, width, 1'b0, scan_start,
+                             {where, ", entering in the functional wait"});
+      functional_wait_change((point / 2) % 2 == 1, 5000.0 - fast_phase, scan_phase, offset, width, 1'b1, scan_start,
+                             {where, ", entering and leaving in the functional wait"});
+      enter_test(1'b1, fast_phase, scan_start, {where, ", entering"});
+      shift(2, {where, ", shift"});
+      capture_wait_change(5000.0 - fast_phase, offset, width, 1'b1, point % 2 == 1, scan_start,
+                          {where, ", leaving and entering in the capture wait"});
+    end
+    leave_test(1'b1, random_delay(5000.0), random_delay(SCAN_HALF), 0.0, "leaving after the waits");
+
+    for (int d = 0; d < DOMAINS; d++) begin
+      $display("%s: %0d handovers from fast to shift and %0d from shift to fast", name_of(d), fast_to_scan[d], scan_to_fast[d]);
+    end
     if (errors == 0) begin
-      $display("PASS occ_tb: %0d capture requests and %0d mode changes, every pulse full, seed %0d", captures_checked, transitions_checked, seed);
+      $display("PASS occ_tb: %0d capture requests, %0d mode changes and %0d changes within a wait, every pulse full, seed %0d",
+               captures_checked, transitions_checked, wait_changes_checked, seed);
       $finish;
     end else begin
-      $display("FAIL occ_tb: %0d errors in %0d capture requests and %0d mode changes, seed %0d", errors, captures_checked, transitions_checked, seed);
+      $display("FAIL occ_tb: %0d errors in %0d capture requests, %0d mode changes and %0d changes within a wait, seed %0d",
+               errors, captures_checked, transitions_checked, wait_changes_checked, seed);
       $fatal(1, "clock controller check failed");
     end
   end

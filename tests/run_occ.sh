@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# usage: tests/run_occ.sh [--controller FILE] [--seeds "1 2 3"] [+requests=N] [+sweeps=N]
+# usage: tests/run_occ.sh [--controller FILE] [--seeds "1 2 3"] [--work DIR] [+requests=N] [+sweeps=N] [+wait_points=N]
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -13,6 +13,7 @@ while [ $# -gt 0 ]; do
   case "$1" in
     --controller) controller=$(realpath "$2"); shift 2 ;;
     --seeds) seeds="$2"; shift 2 ;;
+    --work) work=$(realpath -m "$2"); shift 2 ;;
     +*) plusargs+=("$1"); shift ;;
     *) echo "unknown argument $1" >&2; exit 2 ;;
   esac
