@@ -11,6 +11,7 @@ include tools/equivalence.mk
 -include formal/Makefile.inc
 include tests/tests.mk
 include tests/checks.mk
+include tests/faults.mk
 
 .PHONY: ci bench test-model occ-sim occ-sim-bad early signoff runs-picture
 

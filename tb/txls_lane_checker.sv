@@ -31,6 +31,13 @@ module txls_lane_checker (
     return 1;
   endfunction
 
+  // every SKP ordered set holds at least two words of SKP symbols alone on every lane
+  function automatic bit skp_word();
+    for (int lane = 0; lane < width; lane++)
+      if (lane_tx_data[40*lane +: 40] != {5{8'h99}}) return 0;
+    return 1;
+  endfunction
+
   function automatic void take_flit();
     int need = 256 / width;
     realtime start = column_time[0];
@@ -68,8 +75,6 @@ module txls_lane_checker (
 
       if (skp) begin
         if (first_block) board.fail("a SKP ordered set came first after the lanes became active");
-        if (board.lane_feed == FeedChange)
-          board.fail("SKP ordered set while the lanes are sampled on changes, its repeated words cannot be counted");
         if (!due_any)
           board.fail($sformatf("SKP ordered set at %t after %0d units, interval %p at x%0d",
                                column_time[0], units, interval, width));
@@ -172,6 +177,10 @@ module txls_lane_checker (
 
     for (int lane = width; lane < 16; lane++)
       if (lane_tx_data[40*lane +: 40] != '0) board.fail($sformatf("inactive lane %0d carries data", lane));
+
+    // sampled on changes, the second of two equal SKP words would be lost
+    if (board.lane_feed == FeedChange && skp_word())
+      board.fail("SKP ordered set while the lanes are sampled on changes, its repeated words cannot be counted");
 
     for (int j = 0; j < 5; j++) begin
       logic [127:0] column = '0;

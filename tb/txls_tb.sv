@@ -183,10 +183,7 @@ module txls_tb;
   initial begin
     forever begin
       wait (scan_running);
-      scan_clk = 1;
-      #(scan_period / 2);
-      scan_clk = 0;
-      #(scan_period / 2);
+      scan_pulses(1);
     end
   end
 
@@ -326,9 +323,11 @@ module txls_tb;
     repeat (10) @(negedge apb_bus_clk);
     read_status(value);
     if (int'(value[4:0]) != width) board.fail($sformatf("STATUS.ACTIVE_WIDTH is %0d, lanes run x%0d", value[4:0], width));
-    if (value[8] != replay_active) board.fail($sformatf("STATUS.REPLAY_ACTIVE is %b", value[8]));
-    if (value[9] != board.expect_seq_error) board.fail($sformatf("STATUS.SEQ_ERROR is %b", value[9]));
-    if (value[10] != board.expect_acknak_error) board.fail($sformatf("STATUS.ACKNAK_ERROR is %b", value[10]));
+    if (value[8] != replay_active) board.fail($sformatf("STATUS.REPLAY_ACTIVE is %b, expected %b", value[8], replay_active));
+    if (value[9] != board.expect_seq_error)
+      board.fail($sformatf("STATUS.SEQ_ERROR is %b, expected %b", value[9], board.expect_seq_error));
+    if (value[10] != board.expect_acknak_error)
+      board.fail($sformatf("STATUS.ACKNAK_ERROR is %b, expected %b", value[10], board.expect_acknak_error));
   endtask
 
   // resets
@@ -1108,6 +1107,16 @@ module txls_tb;
         board.fail($sformatf("SKP spacing %0d after SKP_INTERVAL %0d was written", board.spacing_at_width[16], intervals[i]));
     end
 
+    // a flit reset while apb_clk stands still leaves REPLAY_TIMEOUT at its reset value, because the resend needs apb_clk
+    settle();
+    @(negedge apb_clk);
+    apb_hold = 1;
+    flit_reset(64ns);
+    flit_cycles(10);
+    measure_timeout(4096);
+    apb_hold = 0;
+    measure_timeout(timeouts[2]);
+
     // STATUS reads that must change: the width through a lane reset, SEQ_ERROR set and cleared
     check_status(16, 0);
     fork
@@ -1276,6 +1285,15 @@ module txls_tb;
     pulses = lane_word_changes - seen;
   endtask
 
+  // the transfer taken before an APB reset is dropped, so no lane may leave idle until the resend after it
+  task automatic capture_waiting(int request);
+    int pulses;
+    capture(0, pulses);
+    if (lane_tx_idle !== '1)
+      board.fail($sformatf("lanes left idle at capture request %0d after the lane reset, before the resend that follows the APB reset",
+                           request));
+  endtask
+
   task automatic check_pulses(int request, int pulses);
     if (pulses != 2)
       board.fail($sformatf("capture request %0d gave %0d lane_clk pulses at the lane outputs", request, pulses));
@@ -1414,6 +1432,35 @@ module txls_tb;
     @(negedge flit_clk);
     count_capture_beats(beat, capacity, 3);
 
+    // an APB reset with both fast domains stopped, so that no status snapshot can cross and STATUS keeps its reset value
+    // the reset changes 1 ns after a falling scan_clk edge, clear of the bench's own sampling on that edge
+    enter_session();
+    start_scan();
+    #(1ns);
+    board.apb_reset_assert();
+    apb_rst_n = 0;
+    repeat (3) @(negedge scan_clk);
+    #(1ns);
+    apb_rst_n = 1;
+    apb_reset_end = $realtime;
+    board.apb_reset_release();
+    repeat (4) @(negedge scan_clk);
+    read_status(value);
+    if (value !== 0) board.fail($sformatf("STATUS reads %h after an APB reset in test mode with no capture request since", value));
+    stop_scan();
+
+    // capture requests let the lane domain send its snapshot
+    for (int request = 4; request < 8 && value[4:0] != 16; request++) begin
+      capture(0, pulses);
+      check_pulses(request, pulses);
+      start_scan();
+      repeat (4) @(negedge scan_clk);
+      read_status(value);
+      stop_scan();
+    end
+    if (value[4:0] != 16) board.fail($sformatf("STATUS.ACTIVE_WIDTH reads %0d after four capture requests at x16", value[4:0]));
+    leave_session();
+
     // lanes waiting for their resend of LINK_WIDTH 4 while apb_clk stands still
     apb_write(LinkWidth, 4);
     flit_cycles(300);
@@ -1428,8 +1475,7 @@ module txls_tb;
 
     // the APB side starts the resend on scan_clk edges and one capture request brings its toggle into the lane domain
     scan_pulses(8);
-    capture(0, pulses);
-    if (lane_tx_idle !== '1) board.fail("lanes left idle within two capture pulses of a configuration transfer");
+    capture_waiting(1);
 
     // an APB reset in test mode acts at the first scan_clk edge
     board.apb_reset_assert();
@@ -1441,15 +1487,14 @@ module txls_tb;
     scan_pulses(3);
 
     // the lane domain sees that reset too, so it drops the transfer and waits for the resend of the reset values
-    capture(0, pulses);
-    capture(0, pulses);
+    capture_waiting(2);
+    capture_waiting(3);
     apb_rst_n = 1;
     apb_reset_end = $realtime;
     board.apb_reset_release();
     scan_pulses(1);
     if (apb_pready !== 1) board.fail("apb_pready is not 1 at the first scan_clk edge after an APB reset in test mode");
-    repeat (12) capture(0, pulses);
-    if (lane_tx_idle !== '1) board.fail("lanes left idle in test mode before the resend that follows an APB reset");
+    for (int request = 4; request <= 15; request++) capture_waiting(request);
     leave_session();
     wait_active();
     if (board.lane_width != 16)
