@@ -7,6 +7,7 @@ SIGNOFF_FLAGS ?=
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/handoff.mk
 include tools/equivalence.mk
 -include formal/Makefile.inc
 include tests/tests.mk
@@ -39,7 +40,8 @@ early: $(TXLS_BUILD)/place.def
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $< --out build/signoff/early
 
 # the whole sign-off and the project's own checks, from whatever the build lacks up to GDS
-TXLS_OWN_CHECKS = check-floorplan check-flow check-clocks check-vt check-latency scan-shift four-state
+TXLS_OWN_CHECKS = check-floorplan check-flow check-clocks check-vt check-latency scan-shift four-state \
+  check-views check-views-bad
 
 signoff: gds
 	@status=0; \

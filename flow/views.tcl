@@ -10,11 +10,30 @@ foreach lib [concat [glob $platform/lib/NLDM/asap7sc7p5t_*_{R,L,SL}VT_${flavour}
 }
 read_db $::env(TXLS_ODB)
 set ::clock_tree_built 1
-read_sdc $::env(TXLS_VIEW_SDC)
 source $platform/setRC.tcl
+
+# The port budgets refer to the register nearest the mean clock arrival, which
+# is found while the constraints are read, so the parasitics come first. They
+# are read once more because a load set after them is timed wrongly until then.
+read_spef $::env(TXLS_SPEF)
+read_sdc $::env(TXLS_VIEW_SDC)
 read_spef $::env(TXLS_SPEF)
 
-write_timing_model -library_name txls_$corner -cell_name txls $views/txls_$corner.lib
+set model $views/txls_$corner.lib
+write_timing_model -library_name txls_$corner -cell_name txls $model
+
+# The writer leaves the library comment empty. It carries the mark of an estimate
+# instead, so that the mark travels with the file.
+set file [open $model]
+set text [read $file]
+close $file
+set note "$flavour corner, func mode. The SRAM macros have only a typical Liberty view, so every arc through them is an estimate."
+if {![regsub {comment : "";} $text "comment : \"$note\";" text]} {
+  error "no library comment in $model"
+}
+set file [open $model w]
+puts -nonewline $file $text
+close $file
 
 if { $corner eq "typical" } {
   write_abstract_lef $views/txls.lef
