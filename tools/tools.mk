@@ -119,28 +119,30 @@ endef
 # Each corner's timing model comes from a session of its own, with constraints
 # that leave out the driving cells of the inputs, whose delay the model would
 # otherwise count into every arc.
+# $(1): output folder, $(2): parasitics in place of the flow's own
 TXLS_CORNERS = slow typical fast
+TXLS_VIEW_THREADS = 4
 define run_views
 rm -rf $(1) && mkdir -p $(1)/constraints
 for file in $(dir $(TXLS_SDC))*.sdc $(dir $(TXLS_SDC))*.tcl; do \
   sed '/set_driving_cell/d' $$file > $(1)/constraints/$$(basename $$file); done
 for corner in $(TXLS_CORNERS); do \
   TXLS_CORNER=$$corner TXLS_VIEWS=$(abspath $(1)) TXLS_ODB=$(TXLS_RESULTS)/6_final.odb \
-    TXLS_SPEF=$(TXLS_RESULTS)/6_final.spef TXLS_VIEW_SDC=$(abspath $(1))/constraints/$(notdir $(TXLS_SDC)) \
+    TXLS_SPEF=$(abspath $(or $(2),$(TXLS_RESULTS)/6_final.spef)) TXLS_VIEW_SDC=$(abspath $(1))/constraints/$(notdir $(TXLS_SDC)) \
     PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
-    $(LAYPNR) -exit -no_splash -threads $(TXLS_THREADS) flow/views.tcl > $(1)/$$corner.log 2>&1 \
+    $(LAYPNR) -exit -no_splash -threads $(TXLS_VIEW_THREADS) flow/views.tcl > $(1)/$$corner.log 2>&1 \
     || { tail -5 $(1)/$$corner.log; exit 1; }; \
 done
 for mode in $(TXLS_MODES); do \
   TXLS_MODE=$$mode TXLS_VIEWS=$(abspath $(1)) TXLS_ODB=$(TXLS_RESULTS)/6_final.odb \
-    TXLS_SPEF=$(TXLS_RESULTS)/6_final.spef TXLS_MODE_SDC=$(abspath $(dir $(TXLS_SDC)))/$$mode.sdc \
+    TXLS_SPEF=$(abspath $(or $(2),$(TXLS_RESULTS)/6_final.spef)) TXLS_MODE_SDC=$(abspath $(dir $(TXLS_SDC)))/$$mode.sdc \
     PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
-    $(LAYPNR) -exit -no_splash -threads $(TXLS_THREADS) flow/view_sdc.tcl > $(1)/$$mode.log 2>&1 \
+    $(LAYPNR) -exit -no_splash -threads $(TXLS_VIEW_THREADS) flow/view_sdc.tcl > $(1)/$$mode.log 2>&1 \
     || { tail -5 $(1)/$$mode.log; exit 1; }; \
 done
 rm -r $(1)/constraints
 cp $(TXLS_RESULTS)/6_final.v $(1)/txls.v
-cp $(TXLS_RESULTS)/6_final.spef $(1)/txls.spef
+cp $(or $(2),$(TXLS_RESULTS)/6_final.spef) $(1)/txls.spef
 cp $(TXLS_RESULTS)/6_final.gds $(1)/txls.gds
 cp $(TXLS_RESULTS)/6_final.def $(1)/txls.def
 endef
