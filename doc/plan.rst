@@ -553,9 +553,9 @@ which fits under its two lane slots (23.3 um). Every macro keeps a 2 um ring
 free of cells.
 
 The APB and scan pins (146) enter the south edge in the gap between the two
-macro groups. The north edge carries the FLIT input (1,028 pins), the DLP
+macro groups. The north edge carries the FLIT input (1,027 pins), the DLP
 and ACK/NAK groups, the clock and reset pins, and the sixteen lane groups of
-41 pins, 1,751 pins in all. They alternate between M5 and M7, which gives
+41 pins, 1,750 pins in all. They alternate between M5 and M7, which gives
 about 0.17 um between neighbours in the west half and 0.28 um in the lane
 slots, twice that on one layer.
 

@@ -1,0 +1,264 @@
+Piacenza-TXLS integration notes
+===============================
+
+``txls`` is a hard block of 376.926 x 128.296 um, placed eight times in the
+server processor, once for each x16 root port. It is delivered as a routed
+database with its abstract, timing models, netlist, parasitics and one set of
+constraints for each mode. The figures below come from the clean-checkout
+sign-off recorded in runs/ (the README names the run and its commit) unless a
+row says otherwise.
+
+Outline
+-------
+
+The die spans (0, 0) to (376.926, 128.296) um in orientation R0 and carries
+standard-cell rows of 0.27 um in a core inset by about 2 um on each side.
+The pin sides and every figure below hold for orientation R0, with the FLIT
+and lane pins on the north edge.
+
+Signals are routed on M1 to M7, and the power grid covers the whole block on
+M8 and M9, so the chip must not route across the block on any layer. There
+are no pins on the east and west edges, and the blocks can abut there. The
+chip must leave a routing channel along the north edge for 1,750 pins and
+along the south edge for 146.
+
+The twenty macros lie inside the outline and need no keep-out outside it.
+
+=================== ===== ============ ============================================
+macro               count size (um)    place
+=================== ===== ============ ============================================
+fakeram7_256x256    4     33.25 x 84.0 replay buffer, south edge of the west half
+fakeregfile_64x64   16    8.36 x 28.0  staging FIFO, south edge below the lane pins
+=================== ===== ============ ============================================
+
+Pins
+----
+
+Every signal pin is a 0.024 x 0.084 um shape on M5 or a 0.032 x 0.070 um
+shape on M7 at the die edge. Neighbouring pins alternate between the two
+layers, so the spacing on one layer is twice the spacing given below. The
+x positions are pin centres from the routed design.
+
+======================= ====== ====== ========= ========= =================
+group                   side   pins   from (um) to (um)   spacing (um)
+======================= ====== ====== ========= ========= =================
+flit_tlp_*              north  1,027  2.124     176.988   0.170
+flit_dlp_*              north  51     177.168   185.680   0.170
+flit_clk, flit_rst_n    north  2      185.868   186.000
+ack_*                   north  12     186.204   188.048   0.168
+lane_rst_n, lane_clk    north  2      188.220   188.432
+lane_tx_*               north  656    188.652   374.796   0.291 within a
+                                                          lane slot of
+                                                          11.654
+apb_*                   south  79     167.100   177.132   0.128
+scan_*, test_mode       south  67     177.232   185.744   0.128
+======================= ====== ====== ========= ========= =================
+
+Each lane slot holds its 40 data bits in ascending order followed by its idle
+bit, from lane 0 at the west end of the east half to lane 15. Every bus runs
+from bit 0 at its west end. The complete order, with each pin's side, layer
+and position, is the pin table of the hand-off set.
+
+Power
+-----
+
+VDD and VSS enter on M9. The block's M9 straps run north to south over the
+whole die, 1.6 um wide in VDD and VSS pairs every 5.4 um, and M8 straps of the
+same width and pitch cross them. The 69 M9 straps of each net are its
+supply pins.
+
+The IR drop figures assume an area array of micro-bumps on the block, one
+bump of each rail every 40 um in x and y. The bumps stand in rows 40 um
+apart, VDD and VSS alternating every 20 um along a row, the southern row at
+y = 16.16 um and a VDD bump at x = 369.45 um. Each bump has a 12 um pad whose
+vias join every M9 strap of its rail that it covers. This gives 30 VDD and
+27 VSS bumps. With these as ideal supplies, the drop within the block is
+2.64% of VDD and 2.53% of VSS at SS (0.63 V) and 306.8 mW, against a budget
+of 3% of each rail for the block alone. The chip must deliver those bump
+sites, or a grid that feeds every M9 strap at least as densely, and carries
+its own drop in its own budget. Macro power is an estimate from abstract
+models (see Views).
+
+Clocks
+------
+
+Each fast clock enters at its pin and reaches the tree through a clock
+controller at the middle of its domain, which passes the functional clock in
+func mode, two pulses per capture request in capture mode and scan_clk in
+shift mode. apb_clk passes a clock mux that selects scan_clk in shift and
+capture modes. The constraints drive each clock pin through a
+BUFx4_ASAP7_75t_R, as every other input, and the chip's clock tree must
+allow for the insertion delay below.
+
+======== ======= =========================== ==============================
+clock    period  mode                        tree
+======== ======= =========================== ==============================
+lane_clk 625 ps  func, capture               lane domain
+flit_clk 1000 ps func, capture               flit domain
+apb_clk  10 ns   func                        APB domain
+scan_clk 10 ns   shift (every domain),       every domain in shift mode,
+                 capture (APB domain)        APB domain in capture mode
+======== ======= =========================== ==============================
+
+Insertion delay from the clock pin to the register and macro clock pins,
+with the part inside the controller, and skew within the domain, in ps:
+
+======= ====== ====== ======== ============= ========== =====
+mode    corner domain source   insertion     controller skew
+======= ====== ====== ======== ============= ========== =====
+func    SS     lane   lane_clk 215.0 - 269.7 46.0       19.2
+func    SS     flit   flit_clk 246.8 - 313.2 48.1       28.6
+func    SS     apb    apb_clk  124.9 - 151.0 39.9       6.5
+func    FF     lane   lane_clk 139.5 - 175.6 26.4       14.8
+func    FF     flit   flit_clk 152.1 - 200.9 26.8       26.3
+func    FF     apb    apb_clk  78.1 - 96.4   21.9       6.8
+shift   SS     lane   scan_clk 256.5 - 315.2 47.6       19.2
+shift   SS     flit   scan_clk 255.0 - 321.5 49.0       28.6
+shift   SS     apb    scan_clk 268.5 - 312.3 39.1       6.5
+shift   FF     lane   scan_clk 160.7 - 199.1 27.5       14.8
+shift   FF     flit   scan_clk 157.1 - 205.9 27.5       26.3
+shift   FF     apb    scan_clk 168.5 - 198.2 20.7       6.8
+======= ====== ====== ======== ============= ========== =====
+
+Capture mode has the figures of func mode on lane_clk and flit_clk and those
+of shift mode on the APB domain. The three functional clocks are
+asynchronous to each other, and every crossing between them is synchronized
+inside the block.
+
+Resets
+------
+
+lane_rst_n, flit_rst_n and apb_rst_n are active low and assert
+asynchronously. Each is released inside the block through a two-stage
+synchronizer in every domain that uses it, so the chip can release them in
+any order and at any time.
+
+============ ============== ============================================
+reset        minimum length effect
+============ ============== ============================================
+lane_rst_n   32 ns          lane striper and staging FIFO cleared, lanes
+                            idle until the configuration is resent
+flit_rst_n   64 ns          FLIT side, replay state and FIFO cleared, the
+                            sequence restarts at 0, the lanes finish the
+                            FLIT they are sending and then send IDLE FLITs
+apb_rst_n    40 ns          APB registers back to their reset values,
+                            the applied copies in the other domains kept
+============ ============== ============================================
+
+Asserted together, each reset needs its own minimum length.
+While a domain is in reset its inputs take no transfer: flit_tlp_ready and
+flit_dlp_ready are 0, ACK and NAK are ignored and apb_pready is 0. In test
+mode the synchronizers pass the port resets straight through, and the tester
+holds them inactive while it shifts.
+
+Test
+----
+
+Full scan has 32 chains on scan_in[31:0] and scan_out[31:0], each inside
+one domain. Each chain's flip-flops have only an inverting output, so a chain
+may invert its data, and the pattern generator takes the netlist's order.
+
+========= ======= ============ =============
+domain    chains  index        length
+========= ======= ============ =============
+APB       1       0            120
+flit      18      1 to 18      532 or 533
+lane      13      19 to 31     510
+========= ======= ============ =============
+
+The clock controllers' own flip-flops are not on the chains. A test session
+runs as follows:
+
+1. With scan_clk low, set test_mode to 1. The fast controllers stop their
+   functional clocks and hand the trees to scan_clk at least two scan_clk
+   cycles later.
+2. Shift with scan_en at 1 and scan_clk at up to 100 MHz. scan_in may change
+   up to 5 ns after a rising edge, and scan_out is valid 5 ns before the next
+   one. The longest chain takes 533 cycles.
+3. Capture: drop scan_en half a scan_clk period after a rising edge and hold
+   it low for at least 40 ns with scan_clk stopped or running. Each fast
+   domain gets exactly two pulses of its own functional clock, and the APB
+   domain one scan_clk edge for each scan_clk period. Raise scan_en again for
+   at least four cycles of the slower fast clock before the next request.
+4. Leave test mode with scan_clk low. The functional clocks return 10 ns
+   after the controllers see test_mode at 0.
+
+lane_clk and flit_clk must run throughout test mode, because the capture
+pulses are taken from them. In func and capture modes the scan outputs are
+held at 0.
+
+Port timing
+-----------
+
+The constraints assume that each input is driven by a BUFx4_ASAP7_75t_R and
+that each output drives 5 fF. Input and output delays count from the mean
+clock arrival at the block's registers, which the hand-off constraints
+resolve into numbers. The chip has the figure below for its own part of
+each path, counted from that arrival, and the block takes the rest of the
+period.
+
+================ ============== ===================== =====================
+ports            modes          input, chip's part    output, chip's part
+================ ============== ===================== =====================
+flit_*           func, capture  400 ps of 1000        400 ps of 1000
+ack_*            func, capture  500 ps of 1000
+lane_tx_*        func, capture                        280 ps of 625
+apb_*            func           5 ns of 10 (apb_clk)  5 ns of 10 (apb_clk)
+apb_*            capture        5 ns of 10 (scan_clk) 5 ns of 10 (scan_clk)
+every data port  shift          5 ns of 10 (scan_clk) 5 ns of 10 (scan_clk)
+================ ============== ===================== =====================
+
+The resets carry a bound rather than a launch clock: 625 ps to the lane
+domain, 1 ns to the flit domain and 10 ns to the APB domain in func mode,
+and 10 ns from the tester's scan_clk edge in capture mode. test_mode and
+scan_en are static in each mode.
+
+Views
+-----
+
+``make handoff`` builds every view from a clean checkout into build/handoff/,
+with a README.txt that lists them with their checksums, and ``make
+check-views`` holds them to one another: the same ports, directions and
+widths in the LEF, the three timing models and the netlist, a LEF of the
+die's size, the pins on the sides and layers above, each mode's constraints
+read back on the netlist with no unmatched object, and the SS model's port
+arcs against the timer on the routed design.
+
+================= ==========================================================
+view              contents
+================= ==========================================================
+txls.gds          layout merged with the kit's cells
+txls.lef          abstract: size, pins, supply straps, obstructions
+txls_slow.lib     timing model at SS, func mode
+txls_typical.lib  timing model at TT, func mode
+txls_fast.lib     timing model at FF, func mode
+txls.v            final netlist with scan
+txls.spef         parasitics, one extraction for every corner
+txls.def          routed design
+txls.odb          routed database, for the place and route tool only
+txls_func.sdc     constraints of func mode, with resolved numbers
+txls_shift.sdc    constraints of shift mode, with resolved numbers
+txls_capture.sdc  constraints of capture mode, with resolved numbers
+txls_pins.csv     pin, interface, side, layer and position
+================= ==========================================================
+
+The timing models hold the 5% on-chip variation in their check arcs but not
+in their clock-to-output arcs, which take the derate that the chip applies
+to the txls cell. Of 7,292 port arcs of the SS model, 7,267 agree with the
+timer on the routed design within 2 ps. The other 25, on flit_dlp_data and
+apb_pwdata, are pessimistic by up to 7.05 ps, because a model pairs the
+latest data arrival at a port's registers with the earliest clock among
+them. The constraints are resolved at SS, and their port delays refer to a
+register clock pin of this netlist, so they serve only with it.
+
+In shift and capture modes a plain timer reports both the fast clock and
+scan_clk on the fast domains' registers, since it does not stop a clock at a
+clock gate whose enable is held by case analysis. Those clock pairs were not
+examined outside the sign-off.
+
+Both SRAMs have only abstract and typical views, and no layout in the kit.
+Their timing, power and drop figures, and every timing model arc that passes
+through them, are estimates. The LVS of the block traces metal to the cells'
+pins without device extraction, and the kit has no antenna rules, so
+antennas were not checked. The block's ports should be timed again once the
+memory compiler's views replace the abstract ones.
