@@ -141,3 +141,29 @@ check-bumps-bad: $(TXLS_BUILD)/final.def
 	@if cmp -s $(TXLS_BUILD)/bumps/moved.toml signoff/txls.bumps.toml; then \
 	  echo "check-bumps-bad: moved straps gave the committed points"; exit 1; fi
 	@echo "check-bumps-bad: moved straps gave other points, as they must"
+
+# margin by path class on the final layout with the sign-off's parasitics, setup at SS and hold at FF
+MARGINS_WORK ?= build/margins
+MARGINS_DEF ?= $(TXLS_BUILD)/final.def
+MARGINS_PARASITICS ?= build/signoff/txls/parasitics
+MARGINS_SIGNOFF ?= build/signoff/txls/report.json
+MARGINS_REPORTS = $(foreach mode,$(TXLS_MODES),$(foreach corner,SS FF,$(MARGINS_WORK)/$(mode).$(corner)))
+
+# OpenROAD's own timer, the one that the sign-off runs. The router's timer keeps the data checks of the scan
+# flops in shift mode and times the port budgets against the early clock, so its figures differ (runs/margins.rst).
+MARGINS_TIMER ?= openroad -exit -no_splash -threads $(TXLS_THREADS)
+
+.PHONY: margins
+
+margins:
+	@for file in $(MARGINS_DEF) $(MARGINS_PARASITICS)/SS.spef $(MARGINS_PARASITICS)/FF.spef $(MARGINS_SIGNOFF); do \
+	  if [ ! -f $$file ]; then echo "margins: $$file is missing"; exit 2; fi; done
+	@mkdir -p $(MARGINS_WORK)
+	@for mode in $(TXLS_MODES); do for corner in SS FF; do \
+	  report=$(abspath $(MARGINS_WORK))/$$mode.$$corner; rm -f $$report; \
+	  TXLS_MODE=$$mode TXLS_CORNER=$$corner TXLS_DEF=$(abspath $(MARGINS_DEF)) \
+	    TXLS_SPEF=$(abspath $(MARGINS_PARASITICS))/$$corner.spef TXLS_SDC=$(abspath constraints/$$mode.sdc) \
+	    TXLS_REPORT=$$report TXLS_LEFS="$(TXLS_LEFS)" PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	    $(MARGINS_TIMER) flow/margins.tcl > $$report.log 2>&1 || { tail -3 $$report.log; exit 1; }; \
+	done; done
+	python3 flow/margins.py $(MARGINS_REPORTS) --signoff $(MARGINS_SIGNOFF) > $(MARGINS_WORK)/margins.rst
