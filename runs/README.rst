@@ -7,7 +7,9 @@ the design is routed. WNS is the worst of func and capture modes per clock.
 The records beside this page give the cause and fix of each run that decided
 something. place.png and final.png are the placed and routed layouts of the
 last row, drawn by ``make place-picture`` and ``make route-picture`` and
-reduced to 800 pixels wide by ``make runs-picture``. signoff.csv holds the
+reduced to 800 pixels wide by ``make runs-picture``, which also copies
+floorplan.png (``make floorplan-picture``), the final layout without its
+wiring and with the cells coloured by unit. signoff.csv holds the
 figures of the last whole sign-off run, written by its ``--record``.
 
 .. list-table::
@@ -108,6 +110,39 @@ figures of the last whole sign-off run, written by its ``--record``.
      - +14.9 / 0
      - +433.2
      - +15.1
+     - 0
+     - 0
+     - 70,494 synthesized
+     - 63.3%
+   * - `clean-1 <signoff-3.rst>`_
+     - 04e952e
+     - make signoff from a clean clone, PASS, lock not compared
+     - +28.8, worst of every clock, mode and corner
+     - (in the lane_clk figure)
+     - (in the lane_clk figure)
+     - +13.7
+     - 0
+     - 0
+     - 70,494 synthesized
+     - 63.3%
+   * - `margins <margins.rst>`_
+     - 04e952e
+     - slack by path class on the clean-1 layout, no new layout
+     - +28.8 (scrambler to gearbox)
+     - +37.3 (CRC)
+     - +81.8 (shift, SS)
+     - +13.7
+     - 0
+     - 0
+     - 70,494 synthesized
+     - 63.3%
+   * - `signoff-3 <signoff-3.rst>`_
+     - 333ff18
+     - make signoff from a clean clone, whole sign-off with the outline goal, PASS
+     - +28.8, worst of every clock, mode and corner
+     - (in the lane_clk figure)
+     - (in the lane_clk figure)
+     - +13.7
      - 0
      - 0
      - 70,494 synthesized

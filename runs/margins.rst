@@ -15,6 +15,9 @@ by following each clock controller's tree down from its clock OR.
 flow/margins.py printed the tables below from the six reports. The sessions ran
 in OpenROAD, the timer of the sign-off, and its figures match the sign-off's to
 0.1 ps in func and capture.
+The clean-checkout sign-off of commit 333ff18 (runs/signoff-3.rst) rebuilt
+the same final DEF and extracted the same SS and FF parasitics, line for line
+after the header, so these figures hold for its layout too.
 
 The least setup margin is on the lane side, and it is logic, not wire. The
 worst path of the block runs from lane 10's scrambler LFSR through ten cells of
