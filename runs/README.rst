@@ -147,3 +147,25 @@ figures of the last whole sign-off run, written by its ``--record``.
      - 0
      - 70,494 synthesized
      - 63.3%
+   * - `release-1 <release-1.rst>`_
+     - 333ff18
+     - signoff run --release on the signoff-3 layout, PASS
+     - +28.8, worst of every clock, mode and corner
+     - (in the lane_clk figure)
+     - (in the lane_clk figure)
+     - +13.7
+     - 0
+     - 0
+     - 70,494 synthesized
+     - 63.3%
+   * - `ci-3 <ci-3.rst>`_
+     - 90036d0
+     - landing check from a clean clone, passed
+     - +21.3 / 0 (flow's own extraction)
+     - +14.9 / 0
+     - +433.2
+     - +15.1
+     - 0
+     - 0
+     - 70,494 synthesized
+     - 63.3%
