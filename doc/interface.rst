@@ -161,15 +161,17 @@ offset name           access reset     fields
 0x00   LINK_WIDTH     RW     16        [4:0] width, 1, 2, 4, 8 or 16
 0x04   SKP_INTERVAL   RW     256       [11:0] units of 16 symbols, 16 to 4095
 0x08   REPLAY_TIMEOUT RW     4096      [15:0] flit_clk cycles, 16 to 65535
-0x0C   STATUS         RO     0         [4:0] ACTIVE_WIDTH, [8] REPLAY_ACTIVE,
-                                       [9] SEQ_ERROR, [10] ACKNAK_ERROR
+0x0C   STATUS         RO,    0         [4:0] ACTIVE_WIDTH, [8] REPLAY_ACTIVE,
+                      W1C              [9] SEQ_ERROR, [10] ACKNAK_ERROR
+                                       (bits 9 and 10 write-one-to-clear)
 ====== ============== ====== ========= =========================================
 
 Unused bits read as 0. A write of a value outside the listed range (the
 whole 32-bit apb_pwdata is compared, so 0x104 is out of range for
-LINK_WIDTH), a write to STATUS, and any access to another offset complete
-with apb_pslverr = 1 and change nothing (a read then returns 0). Widths above
-MAX_LANES are out of range, and LINK_WIDTH resets to MAX_LANES.
+LINK_WIDTH), a write to STATUS with a bit set outside [10:9], and any access
+to another offset complete with apb_pslverr = 1 and change nothing (a read
+then returns 0). Widths above MAX_LANES are out of range, and LINK_WIDTH
+resets to MAX_LANES.
 
 apb_prdata and apb_pslverr come from registers that are loaded in the setup
 phase. They hold their value only in the access phase and are 0 otherwise.
@@ -181,8 +183,28 @@ after apb_pready rises.
 
 ACTIVE_WIDTH is the width that the lanes use, 0 while they are idle after a
 lane-domain reset. SEQ_ERROR and ACKNAK_ERROR are sticky until a flit-domain
-reset. STATUS shows the state of the lane and flit domains at most 8 apb_clk
-cycles late.
+reset or a clear. STATUS shows the state of the lane and flit domains at most
+8 apb_clk cycles late.
+
+Clearing the error bits
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A write to STATUS whose apb_pwdata has no bit set outside [10:9] completes
+with apb_pslverr = 0 and clears, in the flit domain, SEQ_ERROR if bit 9 is
+set and ACKNAK_ERROR if bit 10 is set. A write of 0 completes without error
+and clears nothing. Reads of STATUS are not affected.
+
+The clear is applied at one flit_clk edge. An error event in the same
+flit_clk cycle leaves the bit set, and an error event after it sets the bit
+again. The clear reaches the flit domain at most 3 apb_clk cycles after the
+access phase of the write. A read of STATUS whose setup phase ends 11 or
+more apb_clk cycles after the end of that access phase returns the cleared
+bit as 0, unless an error event came after the clear.
+
+Only one clear is in transfer at a time. The bits of a clear written while
+another is in transfer wait and are sent together when that transfer ends,
+so no written bit is lost. Such a clear reads as 0 from 14 apb_clk cycles
+after its access phase.
 
 Configuration outcomes
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -204,7 +226,27 @@ access in the first cycle after apb_rst_n        completes normally
 access in the first cycle after a lane or flit   completes normally, the write reaches the
 reset                                            domain after its resend
 access during apb reset                          waits (apb_pready is 0)
+write STATUS, bits 9 and 10 only                 apb_pslverr 0, each set bit cleared in the
+                                                 flit domain, STATUS reads it as 0 after at
+                                                 most 11 apb_clk cycles
+write STATUS with any other bit set              apb_pslverr 1, nothing changes
+error event in the flit_clk cycle of a clear     bit stays set
+clear written while a clear is in transfer       bits wait and are sent when the transfer
+                                                 ends, STATUS reads them as 0 after at most
+                                                 14 apb_clk cycles
+clear during a replay                            bits cleared, the replay runs on
+                                                 (REPLAY_ACTIVE is not writable)
+clear that a flit reset interrupts               dropped, the reset clears both bits, the
+                                                 write completes with apb_pslverr 0
+clear that a lane reset interrupts               applied as without the reset
+clear that an APB reset interrupts               applied if the flit domain saw its request
+                                                 before apb_rst_n fell, dropped otherwise;
+                                                 no clear comes from the reset itself
 ================================================ ===========================================
+
+After an APB reset STATUS reads 0 until the next snapshot arrives, at most 8
+apb_clk cycles after apb_pready rises. Software that is not sure whether a
+clear landed writes it again, which does no harm.
 
 Resets
 ------
