@@ -3,9 +3,10 @@ TXLS_EQ ?= build/eq
 TXLS_TOP = $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["top"])' $(TXLS_DESIGN))
 TXLS_SCAN_OUTPUTS = scan_out
 
-# last netlist of the flow
+# last netlist of the flow, and the synthesis stages that guide the proof
 TXLS_LAST_ODB = $(TXLS_RESULTS)/6_final.odb
-TXLS_LAST_DEF = $(TXLS_BUILD)/final.def
+TXLS_LAST_DEF ?= $(TXLS_BUILD)/final.def
+TXLS_EQ_STAGES ?= $(TXLS_BUILD)/synth/stages
 
 # slow corner libraries, macros last
 TXLS_EQ_LIBRARY_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -37,7 +38,7 @@ equivalence: $(TXLS_LAST_DEF) tools/equivalence.yaml tools/equivalence_netlist.t
 	TXLS_ODB=$(TXLS_LAST_ODB) TXLS_EQ_NETLIST=$(abspath $(TXLS_EQ))/in/net.v TXLS_REMOVE_PORTS="$(TXLS_SCAN_OUTPUTS)" \
 	  $(LAYPNR) -exit -no_splash tools/equivalence_netlist.tcl > $(TXLS_EQ)/netlist.log 2>&1 \
 	  || { tail -20 $(TXLS_EQ)/netlist.log; exit 1; }
-	cp -r $(TXLS_BUILD)/synth/stages $(TXLS_EQ)/in/stages
+	cp -r $(TXLS_EQ_STAGES) $(TXLS_EQ)/in/stages
 
 # An x or undriven net in the RTL may take any value in the netlist.
 	golden_x=free; \

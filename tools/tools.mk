@@ -11,11 +11,16 @@ NUM_CORES=$(TXLS_THREADS) $(GATESYN) --run-record $(1)/run$(2).json tools/synth.
 endef
 
 # place and route through the stock flow
+# The released layout is the flow's base variant. The ECO of release 1.1 works
+# on a copy of it in a variant of its own (TXLS_VARIANT = eco, set per target).
+TXLS_VARIANT ?= base
 TXLS_ORFS_WORK = $(abspath $(TXLS_BUILD)/orfs)
-TXLS_RESULTS = $(TXLS_ORFS_WORK)/results/asap7/txls/base
+TXLS_RESULTS = $(TXLS_ORFS_WORK)/results/asap7/txls/$(TXLS_VARIANT)
+TXLS_RELEASE_RESULTS = $(TXLS_ORFS_WORK)/results/asap7/txls/base
 TXLS_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/config.mk) \
   WORK_HOME=$(TXLS_ORFS_WORK) \
+  FLOW_VARIANT=$(TXLS_VARIANT) \
   TXLS_SDC=$(abspath $(TXLS_SDC)) \
   OPENROAD_EXE=$(LAYPNR) \
   CTS_ARGS="$(TXLS_CTS_ARGS)" \
@@ -81,16 +86,20 @@ $(call check_route,$(TXLS_RESULTS)/5_route.odb,$(2))
 endef
 
 # ECO rounds on the routed database, one session a mode, the functional mode
-# last. Hold repair pads only the ends that miss its margin.
+# last. Hold repair pads only the ends that miss its margin. TXLS_ECO_START
+# names the database that the first round reads, and TXLS_ECO_LOCK keeps every
+# cell of it in place.
 TXLS_ECO_MODES = shift capture func
+TXLS_ECO_START ?= 5_route.odb
+TXLS_ECO_LOCK ?=
 define run_eco
-in=5_route.odb; \
+in=$(TXLS_ECO_START); \
 for mode in $(TXLS_ECO_MODES); do \
   out=5_4_eco_$$mode; \
   TXLS_MODE=$$mode TXLS_ECO_SDC=$(abspath $(dir $(TXLS_SDC)))/$$mode.sdc TXLS_ECO_IN=$$in TXLS_ECO_OUT=$$out \
-    TXLS_HOLD_ARGS=-hold_missed_only \
+    TXLS_HOLD_ARGS=-hold_missed_only TXLS_ECO_LOCK=$(TXLS_ECO_LOCK) \
     $(TXLS_ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=$$out > /dev/null \
-    || { tail -5 $(TXLS_ORFS_WORK)/logs/asap7/txls/base/$$out.log; exit 1; }; \
+    || { tail -5 $(TXLS_ORFS_WORK)/logs/asap7/txls/$(TXLS_VARIANT)/$$out.log; exit 1; }; \
   in=$$out.odb; \
 done; \
 cp $(TXLS_RESULTS)/$$in $(TXLS_RESULTS)/5_4_eco.odb
@@ -101,6 +110,19 @@ endef
 
 # The final report takes the ECO's database in place of the flow's own fill
 # step, which has nothing to add on this platform.
+# release 1.1: the netlist patch and the spare cells on a copy of the released database
+# $(1): netlist patch, $(2): summary of the changes
+define run_eco_patch
+mkdir -p $(TXLS_RESULTS) $(TXLS_ORFS_WORK)/reports/asap7/txls/$(TXLS_VARIANT)
+cp $(TXLS_RELEASE_RESULTS)/6_final.odb $(TXLS_RESULTS)/5_5_release.odb
+cp $(TXLS_RELEASE_RESULTS)/5_route.sdc $(TXLS_RESULTS)/5_route.sdc
+TXLS_ECO_IN=5_5_release.odb TXLS_ECO_OUT=5_6_patch TXLS_ECO_SDC=$(abspath $(TXLS_SDC)) \
+  TXLS_ECO_PATCH=$(abspath $(1)) TXLS_ECO_SPARES=$(abspath eco/spares.tcl) TXLS_ECO_SUMMARY=$(abspath $(2)) \
+  TXLS_SCAN_CHAINS_IN=$(TXLS_RELEASE_RESULTS)/scan_chains.txt TXLS_SCAN_CHAINS_OUT=$(TXLS_RESULTS)/scan_chains.txt \
+  $(TXLS_ORFS) run RUN_SCRIPT=$(abspath eco/apply.tcl) RUN_LOG_NAME_STEM=5_6_patch > /dev/null \
+  || { tail -20 $(TXLS_ORFS_WORK)/logs/asap7/txls/$(TXLS_VARIANT)/5_6_patch.log; exit 1; }
+endef
+
 define run_final
 cp $(TXLS_RESULTS)/5_4_eco.odb $(TXLS_RESULTS)/6_1_fill.odb
 cp $(TXLS_RESULTS)/5_route.sdc $(TXLS_RESULTS)/6_1_fill.sdc
