@@ -359,6 +359,18 @@ whenever the previous one has been acknowledged. Both ends of the status
 handshakes are reset by the APB reset alone. A lane or flit reset sends its
 reset values as an ordinary snapshot.
 
+Clears of STATUS.SEQ_ERROR and STATUS.ACKNAK_ERROR go to the flit domain by a
+third toggle handshake of the same kind, with a 2-bit data bus. The APB side
+collects the bits of accepted clears in a pending mask. Once no clear is
+outstanding it loads the mask onto the bus, empties it, and toggles the
+request one apb_clk cycle later, so bits written during a transfer wait for
+the next one. The flit domain clears each bit that the bus sets in the cycle
+in which it sees the request change, unless its own reset or the
+synchronized APB reset is asserted, and returns the toggle as the
+acknowledge. An error event in that cycle wins over the clear. The transfer
+takes at most 3 apb_clk cycles from the access phase, and the status
+snapshot that shows the cleared bits at most 8 more.
+
 Clocking
 --------
 
@@ -463,7 +475,7 @@ lane_rst_n   32 ns (52 lane_clk)   lane striper, FIFO read side, the FIFO
 flit_rst_n   64 ns (64 flit_clk)   assembler, CRC, FEC, replay state, FIFO
                                    (both sides), flit-side configuration,
                                    sticky error bits
-apb_rst_n    40 ns (4 apb_clk)     APB registers
+apb_rst_n    40 ns (4 apb_clk)     APB registers, clears not yet sent
 ============ ===================== ==========================================
 
 No port accepts a transfer while the logic behind it is in reset:
@@ -723,3 +735,88 @@ sign-off adds.
 Static IR drop is signed off at SS, where the targets hold and where the fixed
 macro power draws the most current. The block is one flat level, so the whole
 3% of each rail (18.9 mV) is its own.
+
+Engineering changes
+-------------------
+
+Release 1.0 is the layout that commit 333ff18 builds. Later changes go in as
+ECOs on its routed database, so that the outline, the pins, the power grid
+and the places of the released cells stay as they were. The RTL and the flow
+scripts of release 1.0 stay in the checkout and rebuild its layout, and the
+ECO starts only from a rebuilt final DEF whose SHA-256 equals the one that
+the sign-off of release 1.0 recorded (``make eco-release``). The RTL and test
+changes of an ECO are patches in eco/, which the build applies to a copy of
+the sources under build/eco/src.
+
+Release 1.1
+~~~~~~~~~~~
+
+Release 1.1 makes STATUS.SEQ_ERROR and STATUS.ACKNAK_ERROR write-one-to-clear
+(Registers and configuration crossings, and the interface specification).
+Its ECO runs in these steps (eco/eco.mk):
+
+1. The changed RTL is synthesized with the script of release 1.0.
+2. eco/netlist_diff.py compares the new netlist with the released one. Its
+   points are the data inputs of registers, macros and clock gates, and the
+   output ports, with registers matched by name. A point is unchanged only
+   where a proof says so: a sweep of all points proves most, and a SAT solver
+   takes the rest one by one. The new logic of each changed point and each
+   new register is copied from the new netlist up to the released nets that
+   the solver proves equal to its inputs, and released cells that then reach
+   no point are removed. The result is written as eco/txls-1.1.netpatch,
+   which ``make eco-netpatch-check`` compares with the build's own.
+3. eco/apply.tcl applies the patch to a copy of the released database. Each
+   new cell starts at the middle of the cells that it joins and is legalized
+   into free sites with every released cell locked, and the stage stops if a
+   released cell moves. A new flop takes its clock from the leaf net of the
+   nearest register of its clock without a clock gate, and scan_en from the
+   nearest scan flop, and enters the nearest chain of its domain, never as the
+   chain's last flop. The spare cells follow. Only the nets whose pins changed
+   lose their wires, and the router joins them again.
+4. The timing and hold ECO rounds of release 1.0 (flow/eco.tcl) run on the
+   result with every cell of their start database held in size and place, so
+   that a repair can only add buffers.
+
+The change adds eleven registers: six in the APB domain (the clear sender's
+pending mask, data bus, request and launch), one in the flit domain (the
+clear receiver's acknowledge) and the two stages of each of the two new
+synchronizers. All eleven are scan flops. Unlike the synchronizers of release
+1.0, the new synchronizer stages are scanned, and none of them ends a chain.
+The chains stay 32, each in one domain.
+
+Spare cells
+~~~~~~~~~~~
+
+Release 1.1 adds spare cells for later metal-only fixes (eco/spares.tcl).
+Cluster centres are chosen on a grid of the placeable rows, outside the
+macros, so that every point of the core lies within 50 um of a cluster less
+the legalizer's spread. Each cluster holds the mix below, RVT throughout,
+with every input tied low through one TIELO of its own and every output
+open. The spare cells and their tie nets are held from repair (dont_touch).
+
+========== ============================================ =====
+kind       cells                                        count
+========== ============================================ =====
+inverters  INVx2, INVx4                                 8, 4
+buffers    BUFx2, BUFx6f, BUFx12f                       6, 4, 2
+NAND       NAND2x1, NAND2x2, NAND3x1                    8, 6, 4
+NOR        NOR2x1, NOR2x2, NOR3x1                       8, 6, 4
+AND, OR    AND2x2, OR2x2                                4, 4
+AOI, OAI   AOI21x1, AOI22x1, OAI21x1, OAI22x1           4, 6, 4, 6
+XOR        XOR2x2, XNOR2x2                              4, 4
+mux        AO22x1 (the kit has no mux cell)             6
+flops      SDFHx1 for each clock domain near the centre 2
+========== ============================================ =====
+
+A spare flop has D, SI and SE tied low and takes its clock from the leaf net
+of the nearest register of its domain, one without a clock gate above it
+where such a leaf lies within 20 um of the nearest. A metal fix that uses it
+then needs no new clock wire and no rebalanced tree, since its pin load is
+already in the signed-off tree, and with D tied low it never toggles. A flop
+on a gated leaf runs only while that gate is open, which suits a fix in the
+same pipeline; another fix moves its CLK pin to an ungated leaf.
+
+The spare cells are counted in the figures of the layout (logic cells, SLVT
+share, area and power), not in the synthesized count. ``make check-spares``
+holds the final layout to the 50 um reach, the mix, the tie-offs and a share
+of 1 to 2% of the logic cell area.

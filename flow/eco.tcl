@@ -48,6 +48,14 @@ foreach net [$block getNets] {
 # may not break setup, so it comes last.
 global_route -start_incremental
 remove_fillers
+
+# With TXLS_ECO_LOCK set, every cell of the start database keeps its size and
+# place, so the repair can only add buffers, and only they are legalized.
+set lock [expr {[info exists ::env(TXLS_ECO_LOCK)] && $::env(TXLS_ECO_LOCK) ne ""}]
+if { $lock } {
+  set_dont_touch [get_cells *]
+}
+
 repair_design
 if { $mode ne "shift" && [sta::worst_slack_cmd max] < 0 } {
   repair_timing -setup -repair_tns 100 -verbose
@@ -55,7 +63,21 @@ if { $mode ne "shift" && [sta::worst_slack_cmd max] < 0 } {
 if { [sta::time_sta_ui [sta::worst_slack_cmd min]] < $::env(HOLD_SLACK_MARGIN) } {
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$::env(TXLS_HOLD_ARGS) -verbose
 }
+if { $lock } {
+  set held {}
+  foreach inst [$block getInsts] {
+    if { [dict exists $placed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED" } {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+}
 detailed_placement
+if { $lock } {
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+}
 check_placement
 
 # Wires of every net whose pins were moved, resized or reconnected are taken

@@ -97,8 +97,13 @@ floorplan-picture: $(TXLS_BUILD)/floorplan.png
 $(TXLS_BUILD)/floorplan.png: $(TXLS_BUILD)/final.def flow/unit_picture.py
 	$(or $(PYTHON_EXE),python3) flow/unit_picture.py --def $< --lef $(TXLS_LEFS) --out $@ > $@.log
 
+# the placed layout by default; the sign-off of release 1.1 gives the ECO's final one
+CHECK_FLOORPLAN_DEF ?= $(TXLS_BUILD)/place.def
+CHECK_FLOORPLAN_NETLIST ?= $(TXLS_NETLIST)
+
 check-floorplan: $(TXLS_BUILD)/place.def
-	python3 tests/check_floorplan.py --def $< --netlist $(TXLS_NETLIST) --config flow/config.mk --chains $(TXLS_RESULTS)/scan_chains.txt
+	python3 tests/check_floorplan.py --def $(CHECK_FLOORPLAN_DEF) --netlist $(CHECK_FLOORPLAN_NETLIST) --config flow/config.mk \
+	  --chains $(TXLS_RESULTS)/scan_chains.txt
 
 # The floorplan check must fail on each faulty copy of the placed design and
 # pass on the stitched one.

@@ -50,7 +50,7 @@ def read_config(path):
     if isinstance(includes, str):
         includes = [includes]
     tables = [config] + [read_toml(include) for include in includes]
-    modes = [mode["name"] for mode in config.get("mode", [])]
+    modes = [mode["name"] for table in tables for mode in table.get("mode", [])]
     if not modes:
         raise CannotRun(f"{path} names no mode")
     clocks = {mode: [] for mode in modes}

@@ -1,6 +1,8 @@
+# The faults break release 1.1: a copy of the patched sources that the ECO builds.
 FAULTS_WORK = build/faults
+FAULTS_SOURCES = $(ECO_SRC)
 FAULTS = $(basename $(notdir $(wildcard tests/faults/*.patch)))
-FAULTS_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FAULTS_RTL = $(if $(wildcard $(FAULTS_SOURCES)/design.json),$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(FAULTS_SOURCES)/design.json))
 FAULTS_BENCH = tb/txls_tb_pkg.sv tb/txls_lane_checker.sv tb/txls_link_agent.sv tb/txls_tb.sv \
   sim/kit_cells.sv sim/fakeram7_256x256.sv sim/fakeregfile_64x64.sv
 
@@ -12,10 +14,10 @@ bench-faults: $(addprefix bench-fault-,$(FAULTS))
 	@if [ -z "$(FAULTS)" ]; then echo "bench-faults: FAIL, no patches in tests/faults"; exit 1; fi
 	@echo "bench-faults: all $(words $(FAULTS)) faults were caught by their checks"
 
-$(addprefix bench-fault-,$(FAULTS)): bench-fault-%: tests/faults/%.patch
+$(addprefix bench-fault-,$(FAULTS)): bench-fault-%: tests/faults/%.patch $(ECO_DESIGN)
 	@rm -rf $(FAULTS_WORK)/$*
 	@mkdir -p $(FAULTS_WORK)/$*
-	@cp -r rtl tb sim $(FAULTS_WORK)/$*/
+	@cp -r $(FAULTS_SOURCES)/rtl $(FAULTS_SOURCES)/tb $(FAULTS_SOURCES)/sim $(FAULTS_WORK)/$*/
 	@patch -s -p1 --fuzz=0 -d $(FAULTS_WORK)/$* --no-backup-if-mismatch -r - < $< || { echo "$*: FAIL, the patch no longer applies"; exit 1; }
 	@run=$$(sed -n 's/^# run: //p' $<); expect=$$(sed -n 's/^# expect: //p' $<); \
 	if [ -z "$$run" ] || [ -z "$$expect" ]; then echo "$*: FAIL, the patch names no run or no expected line"; exit 1; fi; \

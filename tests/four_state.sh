@@ -33,7 +33,10 @@ macros=("$root/sim/fakeram7_256x256.sv" "$root/sim/fakeregfile_64x64.sv")
 
 if [ -z "$netlist" ]; then
   name=rtl
-  mapfile -t design < <(cd "$root" && python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))') \
+  # the file list of the design root where it has one (a patched copy), else the project's
+  listed="$root"
+  [ -f "$design_root/design.json" ] && listed="$design_root"
+  mapfile -t design < <(cd "$listed" && python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))') \
     || fail "cannot read the file list of design.json" 2
   [ ${#design[@]} -gt 0 ] || fail "design.json lists no files" 2
   sources=("${design[@]/#/$design_root/}" "$root/sim/kit_cells.sv" "${macros[@]}" "$bench")

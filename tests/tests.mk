@@ -3,9 +3,13 @@ CHECK_FLOW_CASE = tests/cases/check_flow
 
 .PHONY: check-flow check-flow-bad
 
+CHECK_FLOW_DEF ?= $(TXLS_BUILD)/final.def
+CHECK_FLOW_TIMING ?= $(TXLS_BUILD)/final_timing.txt
+CHECK_FLOW_BUILD ?= $(TXLS_BUILD)
+
 check-flow: $(TXLS_BUILD)/final.def
-	$(CHECK_FLOW) --stage route --def $< --timing $(TXLS_BUILD)/final_timing.txt --pending signoff/pending \
-	  --log $(TXLS_BUILD)/synth/synth.log $(TXLS_BUILD)/*.log $(TXLS_ORFS_WORK)/logs/asap7/txls/base/*.log
+	$(CHECK_FLOW) --stage route --def $(CHECK_FLOW_DEF) --timing $(CHECK_FLOW_TIMING) --pending signoff/pending \
+	  --log $(CHECK_FLOW_BUILD)/synth/synth.log $(CHECK_FLOW_BUILD)/*.log $(TXLS_ORFS_WORK)/logs/asap7/txls/$(TXLS_VARIANT)/*.log
 
 # The case passes as it stands. With an unlisted setup miss the script must fail, and for that reason.
 check-flow-bad:
