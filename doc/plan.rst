@@ -809,12 +809,16 @@ flops      SDFHx1 for each clock domain near the centre 2
 ========== ============================================ =====
 
 A spare flop has D, SI and SE tied low and takes its clock from the leaf net
-of the nearest register of its domain, one without a clock gate above it
-where such a leaf lies within 20 um of the nearest. A metal fix that uses it
-then needs no new clock wire and no rebalanced tree, since its pin load is
-already in the signed-off tree, and with D tied low it never toggles. A flop
-on a gated leaf runs only while that gate is open, which suits a fix in the
-same pipeline; another fix moves its CLK pin to an ungated leaf.
+of a register of its domain near the centre, one without a clock gate above
+it where such a register lies within 20 um of the nearest. The flop is placed
+beside that register rather than in the cluster, so its clock branch is as
+short as the register's own. Hung on the leaf from the cluster itself, up to
+50 um away, the branch took the leaf's slew to 75 ps against the limit of
+60 ps and widened the skew at the port registers. A metal fix that uses the
+flop then needs no new clock wire and no rebalanced tree, since its pin load
+is already in the signed-off tree, and with D tied low it never toggles. A
+flop on a gated leaf runs only while that gate is open, which suits a fix in
+the same pipeline; another fix moves its CLK pin to an ungated leaf.
 
 The spare cells are counted in the figures of the layout (logic cells, SLVT
 share, area and power), not in the synthesized count. ``make check-spares``

@@ -16,7 +16,7 @@ ECO_RELEASE_SHA256 = 1517d251443c3b8cf8a36c9b246e96519a18a7be087fa00593100d1f8f6
 
 ECO_SOURCES = design.json $(TXLS_RTL) $(wildcard sim/*.sv tb/*.sv model/txls/*.py) tests/test_model.py
 
-.PHONY: eco-equivalence eco-four-state eco-src eco-synth eco-release eco-release-bad eco-netpatch eco-netpatch-check eco-patch eco-timing \
+.PHONY: eco-picture eco-equivalence eco-four-state eco-src eco-synth eco-release eco-release-bad eco-netpatch eco-netpatch-check eco-patch eco-timing \
   eco-final eco-gds eco-test-model
 
 # Stamps hash the inputs when make runs, so files that the build itself writes
@@ -143,3 +143,9 @@ eco-four-state: $(ECO_NETLIST)
 eco-equivalence: $(ECO_BUILD)/final.def
 	$(MAKE) --no-print-directory equivalence TXLS_VARIANT=eco TXLS_DESIGN=$(ECO_DESIGN) TXLS_EQ=$(ECO_BUILD)/eq \
 	  TXLS_EQ_STAGES=$(ECO_BUILD)/synth/stages TXLS_LAST_DEF=$(ECO_BUILD)/final.def
+
+# floorplan picture of the ECO's final layout, spare cells in black
+eco-picture: $(ECO_BUILD)/floorplan.png
+
+$(ECO_BUILD)/floorplan.png: $(ECO_BUILD)/final.def flow/unit_picture.py
+	$(or $(PYTHON_EXE),python3) flow/unit_picture.py --def $< --lef $(TXLS_LEFS) --out $@ > $@.log

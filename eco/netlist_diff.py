@@ -173,7 +173,8 @@ def read_liberty(paths):
 
 # netlists
 def plain(name):
-    return name[1:] if name.startswith("\\") else name
+    # the router's netlist escapes brackets inside escaped names
+    return name.replace("\\", "").strip()
 
 
 def net_name(text):
@@ -222,9 +223,11 @@ def read_netlist(path):
 
 
 class Design:
-    def __init__(self, path, library):
+    def __init__(self, path, library, ignored=()):
         self.path = path
         self.ports, self.instances = read_netlist(path)
+        self.instances = {name: cell for name, cell in self.instances.items()
+                          if not any(pattern.fullmatch(name) for pattern in ignored)}
         self.library = library
         self.macro_pins = {}
         self.driver = {}
@@ -580,13 +583,15 @@ def main():
     parser.add_argument("--new", required=True, help="netlist synthesized from the changed RTL")
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--scan-exclude", nargs="*", default=[], help="register patterns that stay plain flops")
+    parser.add_argument("--ignore", nargs="*", default=[], help="instance patterns left out of both netlists")
     parser.add_argument("--work", required=True, help="folder for the miter")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
     library = read_liberty(arguments.liberty)
-    released = Design(arguments.released, library)
-    new = Design(arguments.new, library)
+    ignored = [re.compile(pattern.replace(".", r"\.").replace("*", ".*")) for pattern in arguments.ignore]
+    released = Design(arguments.released, library, ignored)
+    new = Design(arguments.new, library, ignored)
     compiled = compile_functions(library, [released, new])
 
     # functional mode
@@ -659,10 +664,14 @@ def main():
                     return released.instances[old_name][1].get(pin)
                 return None
             if value in (0, MASK):
+                # a constant signature can come from a rare condition, so a tie is proved like any net
                 wanted = "TIEHI" if value else "TIELO"
                 for candidate in by_signature.get(value, []):
                     driver = released.driver[candidate][0]
                     if driver != "@port" and released.instances[driver][0].startswith(wanted):
+                        if (candidate, net) in rejected:
+                            return None
+                        proposals[(candidate, net)] = None
                         return candidate
                 return None
             for candidate in by_signature.get(value, []):

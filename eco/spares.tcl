@@ -250,13 +250,15 @@ foreach inst [$block getInsts] {
 
 # spare cells
 # Every input is tied low, which keeps each output defined, so no cluster
-# needs a high tie. A spare flop is clocked from the leaf net of the nearest
-# register of its domain, one without a clock gate above it where such a leaf
-# lies within ungated_slack of the nearest. A metal fix that uses the flop then
-# needs no new clock route and no rebalanced tree, its pin load is already in
-# the tree's signed-off timing, and with D tied low it never toggles. A flop on
-# a gated leaf is clocked while that gate is open, which suits a fix in the
-# same pipeline; another fix moves its CLK to an ungated leaf.
+# needs a high tie. A spare flop is clocked from the leaf net of a register of
+# its domain near the cluster, one without a clock gate above it where such a
+# register lies within ungated_slack of the nearest, and it is placed beside
+# that register. Its clock branch is then as short as the register's own, so
+# the leaf's slew and latency barely change, a metal fix that uses the flop
+# needs no new clock route and no rebalanced tree, and with D tied low it never
+# toggles. A flop on a gated leaf is clocked while that gate is open, which
+# suits a fix in the same pipeline; another fix moves its CLK to an ungated
+# leaf.
 set ungated_slack 20.0
 set site [[lindex [$block getRows] 0] getSite]
 set site_width [$site getWidth]
@@ -284,10 +286,10 @@ foreach centre $centres {
         set near 1
       }
       if { ![llength $nearest] || $distance < [lindex $nearest 0] } {
-        set nearest [list $distance $net $gated]
+        set nearest [list $distance $net $gated $rx $ry]
       }
       if { !$gated && (![info exists ungated] || $distance < [lindex $ungated 0]) } {
-        set ungated [list $distance $net 0]
+        set ungated [list $distance $net 0 $rx $ry]
       }
     }
     if { [info exists ungated] && [lindex $ungated 0] <= [lindex $nearest 0] + $ungated_slack } {
@@ -308,7 +310,7 @@ foreach centre $centres {
   }
   foreach domain $domains {
     for { set n 0 } { $n < $flops_per_domain } { incr n } {
-      lappend cells [list flop $flop_master [lindex [dict get $leaves $domain] 1]]
+      lappend cells [list flop $flop_master [lrange [dict get $leaves $domain] 1 end]]
     }
   }
 
@@ -316,9 +318,11 @@ foreach centre $centres {
   set tie [odb::dbInst_create $block $tie_master spare_${cluster}_tielo_0]
   [$tie findITerm L] connect $tie_net
   set instances [list $tie]
+  set flops {}
   set numbers {}
   foreach cell $cells {
-    lassign $cell kind master_name clock_net
+    lassign $cell kind master_name clock
+    set clock_net [lindex $clock 0]
     set master [$db findMaster $master_name]
     if { $master eq "NULL" } {
       error "spares: no master $master_name"
@@ -336,14 +340,18 @@ foreach centre $centres {
         $term connect $tie_net
       }
     }
-    lappend instances $inst
+    if { $kind eq "flop" } {
+      lappend flops [list $inst {*}[lrange $clock 2 3]]
+    } else {
+      lappend instances $inst
+    }
   }
 
   # A block of rows around the centre, about as wide as it is tall and three
   # times the cells' area, kept inside the centre's row, is a start point only.
   # The caller's legalizer moves each cell to free sites.
   set area 0.0
-  foreach inst $instances {
+  foreach inst [concat $instances [lmap flop $flops { lindex $flop 0 }]] {
     set master [$inst getMaster]
     set area [expr {$area + [$master getWidth] * [$master getHeight] / $dbu / $dbu}]
   }
@@ -374,6 +382,16 @@ foreach centre $centres {
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
     incr x [expr {$width + $site_width}]
+  }
+
+  # spare flops beside the register that lends them its leaf
+  foreach flop $flops {
+    lassign $flop inst rx ry
+    set fx [expr {int(round(($rx * $dbu - [$core xMin]) / $site_width)) * $site_width + [$core xMin]}]
+    set fy [expr {int(round(($ry * $dbu - $first_row) / $row_height)) * $row_height + $first_row}]
+    $inst setLocation $fx $fy
+    $inst setPlacementStatus PLACED
+    lappend instances $inst
   }
 
   set_dont_touch [get_cells spare_${cluster}_*]

@@ -18,6 +18,7 @@ UNITS = [
                                       "u_lane_rst_sync", "u_flit_rst_sync", "u_apb_rst_sync",
                                       "u_lane_rst_in_flit_sync", "u_flit_rst_in_lane_sync",
                                       "u_apb_rst_in_lane_sync", "u_apb_rst_in_flit_sync"]),
+    ("spare cells", "#111111", ["spare"]),
 ]
 NEUTRAL_LABEL = "buffers, clock tree, scan"
 NEUTRAL_COLOUR = "#d9d9d9"
@@ -31,7 +32,8 @@ CHARACTER_PIXELS = 9
 PHYSICAL = re.compile(r"(FILLER_|TAP_|PHY_EDGE_ROW_)")
 NEUTRAL = re.compile(r"(clkbuf_|hold\d|rebuffer\d|input\d|output\d|load_slew\d|wire\d"
                      r"|scan_en_buffer_|scan_in_gate_|scan_out_gate_|\w+_port\d+$)")
-SYNTHESIZED = re.compile(r"(_\d+_|remap\d+)$")
+SYNTHESIZED = re.compile(r"(_\d+_|remap\d+|eco_\w+)$")
+SPARE = re.compile(r"spare_\d+_")
 
 # Scan, clock and wide control nets tie units together, and a macro's inputs are driven by more than
 # one unit, so none of them carries a unit to its neighbours.
@@ -134,6 +136,8 @@ def classify(components, blocks):
     unknown = []
     for name, macro, _, _, _ in components:
         top = re.split(r"[./]", name.replace("\\", ""))[0]
+        if SPARE.match(name):
+            top = "spare"
         if macro in blocks:
             kinds[name] = "macro"
         elif top in unit_of_prefix:
