@@ -30,7 +30,7 @@ ci: bench test-model eco-test-model occ-sim occ-sim-bad place early check-floorp
 ECO_CI_CHECKS = eco-early eco-netpatch-check eco-equivalence check-flow check-clocks check-vt check-latency \
   scan-shift scan-shift-bad eco-four-state check-bumps check-bumps-bad check-spares check-spares-bad
 
-ci-eco: eco-final
+ci-eco: eco-final eco-reference
 	@for check in $(ECO_CI_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check $(ECO_CHECK_VARS) || { echo "ci-eco: $$check failed"; exit 1; }; \
 	done
@@ -66,7 +66,7 @@ ECO_CHECK_VARS = TXLS_VARIANT=eco TXLS_HANDOFF=$(ECO_BUILD)/handoff TXLS_HANDOFF
   CHECK_LATENCY_NETLIST=$(ECO_NETLIST) CHECK_FLOORPLAN_DEF=$(ECO_BUILD)/final.def CHECK_FLOORPLAN_NETLIST=$(ECO_NETLIST) \
   CHECK_FLOW_DEF=$(ECO_BUILD)/final.def CHECK_FLOW_TIMING=$(ECO_BUILD)/final_timing.txt CHECK_FLOW_BUILD=$(ECO_BUILD)
 
-signoff: eco-gds
+signoff: eco-gds eco-reference
 	@status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(TXLS_OWN_CHECKS); do \

@@ -16,13 +16,14 @@ ECO_RELEASE_SHA256 = 1517d251443c3b8cf8a36c9b246e96519a18a7be087fa00593100d1f8f6
 
 ECO_SOURCES = design.json $(TXLS_RTL) $(wildcard sim/*.sv tb/*.sv model/txls/*.py) tests/test_model.py
 
-.PHONY: eco-picture eco-equivalence eco-four-state eco-src eco-synth eco-release eco-release-bad eco-netpatch eco-netpatch-check eco-patch eco-timing \
+.PHONY: eco-reference eco-picture eco-equivalence eco-four-state eco-src eco-synth eco-release eco-release-bad eco-netpatch eco-netpatch-check eco-patch eco-timing \
   eco-final eco-gds eco-test-model
 
 # Stamps hash the inputs when make runs, so files that the build itself writes
 # (the patched copy, the netlists) count by content too.
 $(eval $(call input_stamp,eco_src,$(ECO_SOURCES) $(ECO_PATCHES),))
 $(eval $(call input_stamp,eco_synth,$(ECO_SRC)/design.json $(ECO_SRC)/rtl/*.sv tools/synth.tcl tools/tools.mk $(TXLS_SDC_FILES),$(TXLS_SDC)))
+$(eval $(call input_stamp,eco_reference,$(ECO_NETLIST) $(TXLS_NETLIST) eco/netlist_diff.py,))
 $(eval $(call input_stamp,eco_diff,$(ECO_NETLIST) $(TXLS_RELEASE_RESULTS)/6_final.v eco/netlist_diff.py,$(ECO_SCAN_EXCLUDE)))
 $(eval $(call input_stamp,eco_patch,$(ECO_BUILD)/netlist.patch eco/apply.tcl eco/spares.tcl flow/config.mk tools/tools.mk $(TXLS_SDC_FILES),$(TXLS_SDC)))
 $(eval $(call input_stamp,eco_timing,$(ECO_BUILD)/patch.def flow/eco.tcl flow/report_timing.tcl flow/check_route.tcl $(foreach mode,$(TXLS_MODES),$(dir $(TXLS_SDC))$(mode).sdc),$(TXLS_SDC)))
@@ -90,6 +91,23 @@ $(ECO_BUILD)/netlist.patch: $(TXLS_STAMPS)/eco_diff.sha256 | eco-release
 	  || { cat $(ECO_BUILD)/diff.log; exit 1; }
 	sed -e 's|$(abspath $(TXLS_BUILD))|build/txls|g' $@.new > $@ && rm $@.new
 	@tail -5 $(ECO_BUILD)/diff.log
+
+# The reference of the sign-off's equivalence check: the synthesized netlist
+# of release 1.0 with the same kind of difference applied. A plain synthesis of
+# the changed RTL rebuilds the CRC trees in another form, which the proof of the
+# final netlist against it cannot decide.
+ECO_REFERENCE = $(ECO_BUILD)/synth/txls_eco.v
+
+eco-reference: $(ECO_REFERENCE)
+
+$(TXLS_STAMPS)/eco_reference.sha256: $(ECO_NETLIST) $(TXLS_NETLIST)
+
+$(ECO_REFERENCE): $(TXLS_STAMPS)/eco_reference.sha256
+	python3 eco/netlist_diff.py --released $(TXLS_NETLIST) --new $(ECO_NETLIST) \
+	  --liberty $(ECO_LIBERTY) --scan-exclude '*' --work $(ECO_BUILD)/reference --out $(ECO_BUILD)/synth/reference.patch \
+	  --netlist $@.new > $(ECO_BUILD)/reference.log || { cat $(ECO_BUILD)/reference.log; exit 1; }
+	mv $@.new $@
+	@tail -5 $(ECO_BUILD)/reference.log
 
 # the committed copy is the one that the build writes
 eco-netpatch-check: $(ECO_BUILD)/netlist.patch

@@ -586,6 +586,7 @@ def main():
     parser.add_argument("--ignore", nargs="*", default=[], help="instance patterns left out of both netlists")
     parser.add_argument("--work", required=True, help="folder for the miter")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--netlist", help="also write the released netlist with the patch applied")
     arguments = parser.parse_args()
 
     library = read_liberty(arguments.liberty)
@@ -595,7 +596,8 @@ def main():
     compiled = compile_functions(library, [released, new])
 
     # functional mode
-    constants = {"scan_en": 0, "test_mode": 0}
+    # only scan_en is held, as in the sign-off's comparison; test_mode stays free
+    constants = {"scan_en": 0}
     old_values = simulate(released, constants, compiled)
     new_values = simulate(new, constants, compiled)
 
@@ -830,10 +832,79 @@ def main():
                 handle.write(f"connect {cell_name(name)} {pin} {net}\n")
         for (name, pin), net in sorted(replaced.items()):
             handle.write(f"reconnect {name} {pin} {released.instances[name][1].get(pin)} {net}\n")
+    if arguments.netlist:
+        write_patched(arguments.released, arguments.netlist, released, added, order, replaced, removed, cell_name)
     print(f"netlist_diff: {len(changed)} changed points, {len(added_points)} new points, "
           f"{len(added)} cells added, {len(removed)} removed")
     for point in changed:
         print(f"  changed {point[0]}/{point[1]}")
+
+
+def verilog_name(name):
+    return name if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_]*(\[\d+\])?", name) else "\\" + name + " "
+
+
+def write_patched(source, path, released, added, order, replaced, removed, cell_name):
+    """The released netlist with the patch applied, for a netlist without scan or clock tree."""
+    with open(source) as handle:
+        text = handle.read()
+    end = text.rindex("endmodule")
+    body = text[:end]
+    spelled = {}
+    pattern = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\)\s*;\n?", re.S | re.M)
+    for match in pattern.finditer(body):
+        for net in re.findall(r"\.\w+\s*\(\s*((?:\\\S+\s|[^(){}\s,])*)\s*\)", match.group(3)):
+            spelled.setdefault(net_name(net), net.strip() + (" " if net.startswith("\\") else ""))
+
+    def net_text(net):
+        if net.startswith("@clock:"):
+            root = net[len("@clock:"):]
+            if root in released.instances:
+                master, pins = released.instances[root]
+                outputs = [pins[pin] for pin in released.outputs(master) if pin in pins]
+                if len(outputs) != 1:
+                    fail(f"clock root {root} has no single output")
+                net = outputs[0]
+            else:
+                net = root
+        if net.startswith("@const"):
+            return "1'b" + net[-1]
+        if net.startswith("@"):
+            fail(f"{net} cannot be written into a netlist without scan")
+        return spelled.get(net, verilog_name(net))
+
+    rewired = defaultdict(dict)
+    for (name, pin), net in replaced.items():
+        rewired[name][pin] = net
+    gone = set(removed)
+    pieces = []
+    last = 0
+    for match in pattern.finditer(body):
+        master, name = match.group(1), plain(match.group(2))
+        if master in ("input", "output", "wire", "assign", "module"):
+            continue
+        if name in gone:
+            pieces.append(body[last:match.start()])
+            last = match.end()
+        elif name in rewired:
+            block = match.group(0)
+            for pin, net in rewired[name].items():
+                block, count = re.subn(r"(\.%s\s*\()\s*(?:\\\S+\s|[^(){}\s])*\s*(\))" % pin,
+                                       lambda found: found.group(1) + net_text(net) + found.group(2), block)
+                if count != 1:
+                    fail(f"{name}/{pin} not found once in {source}")
+            pieces.append(body[last:match.start()] + block)
+            last = match.end()
+    pieces.append(body[last:])
+    lines = ["", "  // cells of the engineering change"]
+    wires = sorted({net for name in order for net in added[name][1].values() if net.startswith("eco_")})
+    lines += [f"  wire {verilog_name(net)};" for net in wires]
+    for name in order:
+        master, connections = added[name]
+        pins = ",\n".join(f"    .{pin}({net_text(net)})" for pin, net in sorted(connections.items()))
+        lines.append(f"  {master} {verilog_name(cell_name(name))} (\n{pins}\n  );")
+    with open(path, "w") as handle:
+        handle.write("".join(pieces).rstrip() + "\n" + "\n".join(lines) + "\n" + text[end:])
 
 
 if __name__ == "__main__":

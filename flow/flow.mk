@@ -70,8 +70,11 @@ $(TXLS_BUILD)/eco.def: $(TXLS_BUILD)/route.def $(TXLS_STAMPS)/eco.sha256
 $(TXLS_BUILD)/final.def: $(TXLS_BUILD)/eco.def $(TXLS_STAMPS)/final.sha256
 	$(call run_final,$@,$(TXLS_BUILD)/final_timing.txt)
 
+# the ECO's GDS has its own rule (eco/eco.mk)
+ifneq ($(TXLS_VARIANT),eco)
 $(TXLS_RESULTS)/6_final.gds: $(TXLS_BUILD)/final.def
 	$(call run_gds)
+endif
 
 $(TXLS_BUILD)/views/txls.lef: $(TXLS_RESULTS)/6_final.gds flow/views.tcl flow/view_sdc.tcl $(TXLS_SDC_FILES)
 	$(call run_views,$(TXLS_BUILD)/views)

@@ -3,9 +3,12 @@ name = "txls-eco"
 design = "build/eco/design.json"
 patience = 2
 
-# release 1.1, the ECO on the layout of release 1.0
+# Release 1.1, the ECO on the layout of release 1.0. The synthesized netlist
+# is that of release 1.0 with the difference to the synthesized changed RTL
+# applied (make eco-reference), so that the CRC trees keep the form that the
+# layout has. The rtl check compares the layout with the changed RTL itself.
 [files]
-synth = "build/eco/synth/txls.v"
+synth = "build/eco/synth/txls_eco.v"
 def = "build/eco/final.def"
 gds = "build/txls/orfs/results/asap7/txls/eco/6_final.gds"
 
