@@ -28,8 +28,8 @@ compared with runs/signoff.csv.
    SIGNOFF PASS txls: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Every other check passed as in signoff-3. The figures equal those of
-signoff-3. The release is tagged v1.0 on the commit that records it. The
-design files at the tag are those of commit 333ff18, and the commits between
-them add documents, run records and the margin report (make margins) only.
+signoff-3. Release 1.0 is the layout of commit 333ff18, and commit 703862f records
+this run. The commits between them add documents, run records and the margin
+report (make margins) only.
 The hand-off set is built by ``make handoff`` into build/handoff/, which
 signoff-3 ran and checked (check-views and its seven faulty copies).

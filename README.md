@@ -27,10 +27,26 @@ and the notes for chip integration are in
 
 ## Status
 
-**Release 1.0** is tagged v1.0. It is the layout that commit 333ff18
-builds, which passed `signoff run signoff/txls.toml --release` with nothing
-open (runs/release-1.rst). The commits from 333ff18 up to the tag add only
-documents, run records and the margin report.
+**Release 1.0** is the layout that commit 333ff18 builds, which passed
+`signoff run signoff/txls.toml --release` with nothing open
+(runs/release-1.rst); commit 703862f records that run. No script depends on
+a tag. `make signoff-1.0` rebuilds release 1.0 and runs its sign-off with the
+configuration signoff/txls.toml, and `make eco-release` shows that the rebuilt
+final DEF has the SHA-256 that signoff-3 recorded (rebuilt again at commit
+aaf5bb3 in 13 minutes, checksum equal).
+
+**Release 1.1 is open and not signed off.** It makes STATUS bits 9 and 10
+write-one-to-clear as an ECO on the layout of release 1.0, with 1,280 spare
+cells (doc/plan.rst, Engineering changes; eco/). At commit c7d8ada the ECO
+adds 57 cells and removes 4, moves no released cell and reroutes 155 nets,
+and the router's timing of the ECO layout is met in every mode. On that
+layout the sign-off's clocks, rtl and equiv checks pass (`--only` runs;
+equiv against the reference of `make eco-reference`). Still open: the
+reference model and bench patches for the clear (eco/model.patch, and the
+clear tests in eco/bench.patch), mutants and coverage with the changed bench,
+the whole sign-off of release 1.1 from a clean checkout, its release run, the
+hand-off views of 1.1 and the run records. eco/bench.patch holds only the
+shift-mode ready checks so far.
 
 The design is **signed off** at the final limits, outline goal included: a
 fresh clone of commit 333ff18 ran `make signoff SIGNOFF_FLAGS=--record`,
@@ -89,8 +105,11 @@ Open and not checked:
   (doc/integration.rst, Views). The TT and FF models are checked for ports
   only.
 - The bench's fault patches (`make bench-faults`) and the two added mutant
-  tests were written with the RTL at hand. In shift mode the ready outputs
-  and apb_pready are not shown to catch a fault (tb/README.rst).
+  tests were written with the RTL at hand. The five shift-mode fault patches
+  of the flit readys and apb_pready need the bench change in eco/bench.patch;
+  they were seen caught in a separate clone, not yet by `make bench-faults`
+  on main. A ready that is late only on the functional reset path is not
+  checked.
 
 The run records under [runs/](runs/README.rst) give the history.
 
