@@ -37,7 +37,7 @@ $(ECO_DESIGN): $(TXLS_STAMPS)/eco_src.sha256
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)/tests
 	cp -r rtl sim tb model design.json $(ECO_SRC)/
-	cp tests/test_model.py $(ECO_SRC)/tests/
+	cp -r tests/test_model.py tests/cases $(ECO_SRC)/tests/
 	for patch in $(ECO_PATCHES); do \
 	  patch -s -p1 --fuzz=0 --no-backup-if-mismatch -r - -d $(ECO_SRC) < $$patch \
 	    || { echo "eco-src: $$patch does not apply"; exit 1; }; done
