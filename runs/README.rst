@@ -169,3 +169,14 @@ figures of the last whole sign-off run, written by its ``--record``.
      - 0
      - 70,494 synthesized
      - 63.3%
+   * - `eco-1 <eco-1.rst>`_
+     - c7d8ada
+     - release 1.1 ECO, partial sign-off (clocks, rtl, equiv pass)
+     - +21.3 / 0 (flow's own extraction)
+     - +14.9 / 0
+     - not read
+     - +15.1
+     - 0
+     - 0
+     - 57 added, 4 removed, 1,280 spares
+     - 63.7%
