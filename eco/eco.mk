@@ -157,9 +157,12 @@ eco-four-state: $(ECO_NETLIST)
 	tests/four_state.sh --design-root $(ECO_SRC) --work $(ECO_BUILD)/four_state/rtl
 	tests/four_state.sh --netlist $(ECO_NETLIST) --work $(ECO_BUILD)/four_state/netlist
 
-# the ECO's final netlist against the changed RTL
+# The ECO's final netlist against the changed RTL. The inner make takes the
+# final DEF as made: with TXLS_DESIGN set to the changed design, it would
+# otherwise see the synthesis stamp of release 1.0 change and rebuild the
+# released layout from the changed RTL.
 eco-equivalence: $(ECO_BUILD)/final.def
-	$(MAKE) --no-print-directory equivalence TXLS_VARIANT=eco TXLS_DESIGN=$(ECO_DESIGN) TXLS_EQ=$(ECO_BUILD)/eq \
+	$(MAKE) --no-print-directory -o $(ECO_BUILD)/final.def equivalence TXLS_VARIANT=eco TXLS_DESIGN=$(ECO_DESIGN) TXLS_EQ=$(ECO_BUILD)/eq \
 	  TXLS_EQ_STAGES=$(ECO_BUILD)/synth/stages TXLS_LAST_DEF=$(ECO_BUILD)/final.def
 
 # floorplan picture of the ECO's final layout, spare cells in black
