@@ -27,7 +27,7 @@ ci: bench test-model eco-test-model occ-sim occ-sim-bad place early check-floorp
   check-flow-bad four-state-bad check-latency-bad check-vt-bad check-clocks-bad eco-release eco-release-bad ci-eco
 
 # checks of the ECO's layout, with the ECO's files
-ECO_CI_CHECKS = eco-early eco-netpatch-check eco-equivalence check-flow check-clocks check-vt check-latency \
+ECO_CI_CHECKS = eco-early eco-netpatch-check eco-equivalence check-floorplan check-floorplan-spares-bad check-flow check-clocks check-vt check-latency \
   scan-shift scan-shift-bad eco-four-state check-bumps check-bumps-bad check-spares check-spares-bad
 
 ci-eco: eco-final eco-reference
@@ -60,7 +60,7 @@ eco-early: $(ECO_BUILD)/patch.def
 # The whole sign-off of release 1.1 and the project's own checks, from whatever
 # the build lacks up to the GDS of the ECO. The checks of the released layout
 # read the ECO's files through ECO_CHECK_VARS.
-TXLS_OWN_CHECKS = eco-release eco-release-bad eco-netpatch-check check-floorplan check-flow check-clocks check-vt \
+TXLS_OWN_CHECKS = eco-release eco-release-bad eco-netpatch-check check-floorplan check-floorplan-spares-bad check-flow check-clocks check-vt \
   check-latency scan-shift eco-four-state check-spares check-spares-bad check-views check-views-bad
 ECO_CHECK_VARS = TXLS_VARIANT=eco TXLS_HANDOFF=$(ECO_BUILD)/handoff TXLS_HANDOFF_SPEF=$(ECO_BUILD)/extract/txls.spef \
   CHECK_LATENCY_NETLIST=$(ECO_NETLIST) CHECK_FLOORPLAN_DEF=$(ECO_BUILD)/final.def CHECK_FLOORPLAN_NETLIST=$(ECO_NETLIST) \

@@ -9,7 +9,7 @@ TXLS_RTL = $(if $(wildcard $(TXLS_DESIGN)),$(shell python3 -c 'import json, sys;
 TXLS_SDC_FILES = $(TXLS_SDC) $(wildcard $(dir $(TXLS_SDC))*.tcl)
 TXLS_FLOW_TCL = flow/dont_use.tcl flow/floorplan.tcl flow/pins.tcl flow/scan_swap.tcl flow/pdn.tcl
 
-.PHONY: synth synth-units floorplan place place-picture cts route eco final gds views route-picture check-floorplan check-floorplan-faults txls-stamps-always
+.PHONY: synth synth-units floorplan place place-picture cts route eco final gds views route-picture check-floorplan check-floorplan-faults check-floorplan-spares-bad txls-stamps-always
 
 synth: $(TXLS_NETLIST)
 floorplan: $(TXLS_BUILD)/floorplan.def
@@ -107,6 +107,21 @@ CHECK_FLOORPLAN_NETLIST ?= $(TXLS_NETLIST)
 check-floorplan: $(TXLS_BUILD)/place.def
 	python3 tests/check_floorplan.py --def $(CHECK_FLOORPLAN_DEF) --netlist $(CHECK_FLOORPLAN_NETLIST) --config flow/config.mk \
 	  --chains $(TXLS_RESULTS)/scan_chains.txt
+
+# A spare flop counts as off the chains only while it is unused: one whose SI
+# leaves its tie, and one whose QN drives a net, must each fail as a register
+# that the chains miss. The copies are made from the ECO's final DEF.
+check-floorplan-spares-bad: $(CHECK_FLOORPLAN_DEF)
+	@mkdir -p $(TXLS_CASES)
+	sed 's/ ( spare_0_flop_0 SI )//' $< > $(TXLS_CASES)/spare_si_loose.def
+	sed 's/( spare_0_flop_0 SI )/& ( spare_0_flop_0 QN )/' $< > $(TXLS_CASES)/spare_qn_used.def
+	@for case in spare_si_loose spare_qn_used; do \
+	  if python3 tests/check_floorplan.py --def $(TXLS_CASES)/$$case.def --netlist $(CHECK_FLOORPLAN_NETLIST) --config flow/config.mk \
+	    --chains $(TXLS_RESULTS)/scan_chains.txt > $(TXLS_CASES)/$$case.txt; then echo "check-floorplan-spares-bad: $$case passed"; exit 1; fi; \
+	  grep FAIL $(TXLS_CASES)/$$case.txt; \
+	  grep -q "every scan register on a chain, 1 not, first spare_0_flop_0" $(TXLS_CASES)/$$case.txt \
+	    || { echo "check-floorplan-spares-bad: $$case failed for another reason"; exit 1; }; done
+	@echo "check-floorplan-spares-bad: both faulty copies failed as they must"
 
 # The floorplan check must fail on each faulty copy of the placed design and
 # pass on the stitched one.

@@ -120,8 +120,10 @@ def read_def(path):
     for entry in sections["NETS"].split(";"):
         found = re.match(r"\s*- (\S+)(.*)", entry, re.S)
         if found:
+            # the connections come before the first property; the points of a routed net's wires follow it
+            connections = re.split(r"\s\+\s", found.group(2), maxsplit=1)[0]
             design["nets"][unescape(found.group(1))] = [
-                (unescape(instance), pin) for instance, pin in re.findall(r"\( (\S+) (\S+) \)", found.group(2))]
+                (unescape(instance), pin) for instance, pin in re.findall(r"\( (\S+) (\S+) \)", connections)]
     if not design["components"] or not design["pins"] or not design["rows"]:
         raise Unreadable(f"{path} has no placed components, pins or rows")
     return design
@@ -405,6 +407,21 @@ def chain_links(design, masters, net, output):
     return targets
 
 
+# Spare flops of the ECO clusters (eco/spares.tcl) stay off the chains until a fix uses one: their SI is on
+# the cluster's tie-low net and their QN drives nothing. A spare flop wired in any other way counts as a
+# register that the chains miss.
+SPARE_FLOP = re.compile(r"spare_(\d+)_flop_\d+$")
+
+
+def unused_spare(design, pin_net, name):
+    found = SPARE_FLOP.match(name)
+    if not found:
+        return False
+    output = pin_net.get((name, "QN"))
+    return (pin_net.get((name, "SI")) == f"spare_{found.group(1)}_tie_lo"
+            and (output is None or design["nets"].get(output, []) == [(name, "QN")]))
+
+
 def check_chains(checker, design, masters, scan, pin_net, chains, listed):
     design["pin_net"] = pin_net
     names = list(design["pins"])
@@ -439,7 +456,10 @@ def check_chains(checker, design, masters, scan, pin_net, chains, listed):
                             min(len(written), len(members)))
             differences.append(f"chain {chain} from register {position}")
     missing = [name for name in scan if name not in seen]
-    checker.check(not missing, "every scan register on a chain" + (f", {len(missing)} not, first {missing[0]}" if missing else ""))
+    spares = [name for name in missing if unused_spare(design, pin_net, name)]
+    missing = [name for name in missing if name not in spares]
+    checker.check(not missing, "every scan register on a chain" + (f", {len(missing)} not, first {missing[0]}" if missing else "")
+                  + (f"; {len(spares)} spare flops off the chains, SI on their cluster's tie and QN unloaded" if spares else ""))
     if listed is not None:
         extra = sorted(set(listed) - set(range(chains)))
         checker.check(not differences and not extra, "chain file lists every chain in the traced order"
