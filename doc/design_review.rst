@@ -163,6 +163,112 @@ Findings
      - Unsequenced FLITs (case S3).
      - Murphi link model (counterexample 23), bench run ``test=fifo``
 
+Release 1.1: STATUS clear
+-------------------------
+
+The change request of release 1.1 makes STATUS bits 9 and 10
+write-one-to-clear (Interface, STATUS). The cases below were worked through
+the changed interface before the RTL patch was written. The clear run is
+``+test=clear +seed=11`` of the release 1.1 bench (eco/bench.patch), and the
+named fault patches are in tests/faults/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - An ACK outside the window arrives in the flit_clk cycle in which a
+       clear lands. If the clear wins, software clears an error that it has
+       never read.
+     - medium
+     - The event wins: the bit stays set.
+     - reference model unit test test_set_wins. The bench cannot tell the
+       two apart at the ports (tb/README.rst, Not covered), and a copy of
+       the RTL in which the clear wins passes every run.
+   * - C2
+     - Software clears SEQ_ERROR and, two apb_clk cycles later, ACKNAK_ERROR.
+       A handshake that takes one request at a time drops the second write.
+     - high
+     - Bits written while a clear is in transfer wait, later writes are ORed
+       into them, and they are sent when the transfer is acknowledged.
+     - clear run (second clear 0 to 7 cycles after the first, three in a
+       row), faults clear_busy_drops and clear_waiting_replaced
+   * - C3
+     - A flit reset falls while a clear is in transfer. A receiver that keeps
+       the request applies it after the reset and clears an error set after
+       the reset.
+     - high
+     - A flit reset drops the clear and clears both bits itself.
+     - clear run (flit resets from the access phase to 3 cycles after it),
+       fault clear_held_until_resend
+   * - C4
+     - An APB reset realigns the toggle of the clear handshake. A receiver
+       that takes the realignment as a request clears both bits with no
+       write.
+     - high
+     - The receiver realigns its toggle during the APB reset, and no clear
+       comes from the reset itself. A clear whose request the flit domain
+       has seen is applied, one that it has not seen is dropped.
+     - clear run (APB reset with no clear, and in each of the six cycles
+       after a clear), faults clear_receiver_apb_reset, clear_sender_no_reset
+       and clear_pending_no_reset
+   * - C5
+     - A write of 0x700 to STATUS. Clearing bits 9 and 10 of it would hide a
+       software fault in the other bits.
+     - medium
+     - A write with any bit set outside 10:9 completes with apb_pslverr = 1
+       and changes nothing.
+     - clear run (each bit outside 10:9, and all ones), faults
+       clear_no_pslverr and clear_error_write_clears
+   * - C6
+     - A clear of ACKNAK_ERROR during a replay. Logic that shares the error
+       and the replay state could end the replay.
+     - medium
+     - The clear touches only the two sticky bits, and the replay runs on.
+     - clear run (clear during a 100-FLIT replay at x4), fault
+       clear_ends_replay
+
+Review of release 1.0
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - finding
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - In shift and capture modes a timer that reads the hand-off netlist and
+       resolved constraints may see a fast clock and scan_clk on the same
+       trees.
+     - medium
+     - The clock pairs that reach the fast registers were timed on the
+       hand-off views in OpenROAD's timer and are listed with their worst
+       setup and hold in the integration notes (Views).
+     - ``make handoff-clocks`` and ``make handoff-clocks-bad``
+   * - V2
+     - In shift mode no fault in flit_tlp_ready, flit_dlp_ready or apb_pready
+       was shown to be caught.
+     - medium
+     - The test_mode run checks apb_pready at the first scan_clk edge of an
+       APB reset and each ready output on its own.
+     - faults apb_pready_shift_reset, tlp_ready_shift_reset,
+       dlp_ready_shift_reset, tlp_ready_late and dlp_ready_late
+   * - V3
+     - The release was named by a tag that a clone of the repository does
+       not carry.
+     - low
+     - Releases are named by commit, and no script reads a tag.
+     - README, Status
+
 Checked and found to hold
 -------------------------
 

@@ -260,24 +260,30 @@ parasitics and constraints it puts exactly one clock on each tree in each
 mode, scan_clk in shift mode and the domain's own clock in capture mode, so
 no fast clock meets scan_clk at a register behind a controller. Every clock
 pair that reaches those registers is listed below, with setup at SS and hold
-at FF in ps (``make handoff-clocks``, on the release 1.0 hand-off).
+at FF in ps (``make handoff-clocks``, on the release 1.1 hand-off, local
+build of commit b517966).
 
 ======= ============= ======== ======== ========= ======== ======
 mode    registers     launch   capture  endpoints setup    hold
 ======= ============= ======== ======== ========= ======== ======
 shift   lane tree     scan_clk scan_clk 3,852     +9135.2  +15.1
-shift   flit tree     scan_clk scan_clk 347       +8791.5  +16.1
-shift   staging RAMs  scan_clk scan_clk 224       +8966.0  +16.8
+shift   flit tree     scan_clk scan_clk 353       +8791.5  +16.1
+shift   staging RAMs  scan_clk scan_clk 224       +8966.2  +16.8
 capture lane tree     lane_clk lane_clk 13,306    +28.8    +13.7
-capture lane tree     flit_clk lane_clk 6         +446.5
-capture lane tree     scan_clk lane_clk 1,384     +410.0
-capture flit tree     flit_clk flit_clk 20,233    +37.3    +13.8
-capture flit tree     lane_clk flit_clk 6         +445.5
-capture flit tree     scan_clk flit_clk 127       +795.9
-capture staging RAMs  flit_clk flit_clk 1,136     +236.0   +26.2
-capture staging RAMs  lane_clk lane_clk 112       +83.2    +16.8
-capture staging RAMs  scan_clk flit_clk 16        +3981.8
+capture lane tree     flit_clk lane_clk 6         +444.9
+capture lane tree     scan_clk lane_clk 1,384     +408.7
+capture flit tree     flit_clk flit_clk 20,238    +37.3    +13.8
+capture flit tree     lane_clk flit_clk 6         +445.6
+capture flit tree     scan_clk flit_clk 128       +603.6
+capture staging RAMs  flit_clk flit_clk 1,136     +236.2   +26.3
+capture staging RAMs  lane_clk lane_clk 112       +83.0    +16.8
+capture staging RAMs  scan_clk flit_clk 16        +3979.1
 ======= ============= ======== ======== ========= ======== ======
+
+The release 1.0 hand-off gave the same pairs, with 347 and 20,233 endpoints
+on the flit tree, +795.9 ps from scan_clk to the flit tree, and the other
+figures within 2.7 ps of these. The new scan_clk to flit_clk path of release
+1.1 runs from the clear bits of the APB domain to ACKNAK_ERROR.
 
 In capture mode scan_clk reaches the fast domains only as the clock of the APB
 registers and of the port resets, whose paths are bounded as in Port timing.
@@ -287,20 +293,21 @@ own registers run on both their clocks in both test modes. Their crossings
 keep at least 262.0 ps of setup against a bound of one fast clock period, and
 their hold on either clock is at least 19.5 ps.
 
-In shift mode the timer passes only the falling edge of scan_clk through the
-60 clock gates whose test enable is scan_en. The kit's clock gate model has a
-falling-edge arc conditioned on the enable or the test enable next to its
-unconditioned arc, and the timer leaves the unconditioned arc out once that
-condition is held true. The registers behind those gates are then not timed
-in shift mode, which is why the shift rows count fewer endpoints than the
-capture rows. With those test enables left unconnected in the timer
-(``HANDOFF_CLOCKS_TEST_ENABLES=released``), every register is timed in shift
-mode, and the lane tree keeps +4258.2 ps of setup and +13.7 ps of hold on
-13,327 endpoints, the flit tree +4233.5 ps and +13.5 ps on 20,259, and the
-staging RAMs +8966.0 ps and +16.8 ps on 1,248. The flit tree's worst hold is
-on the D pin of a FLIT input register, which the timer also checks in shift
-mode. A chip that times shift mode with this kit's models in the same timer
-needs the same step.
+In shift mode the timer passes only the falling edge of scan_clk through
+the 60 clock gates whose test enable is scan_en. The kit's clock gate
+model has a falling-edge arc conditioned on the enable or the test enable
+next to its unconditioned arc, and the timer leaves the unconditioned arc
+out once that condition is held true. The registers behind those gates
+are then not timed in shift mode, which is why the shift rows count fewer
+endpoints than the capture rows. With those test enables left unconnected
+in the timer (``HANDOFF_CLOCKS_TEST_ENABLES=released``), every register
+is timed in shift mode. On the release 1.0 hand-off (not run on 1.1) the
+lane tree kept +4258.2 ps of setup and +13.7 ps of hold on 13,327
+endpoints, the flit tree +4233.5 ps and +13.5 ps on 20,259, and the
+staging RAMs +8966.0 ps and +16.8 ps on 1,248. The flit tree's worst hold
+is on the D pin of a FLIT input register, which the timer also checks in
+shift mode. A chip that times shift mode with this kit's models in the
+same timer needs the same step.
 
 Both SRAMs have only abstract and typical views, and no layout in the kit.
 Their timing, power and drop figures, and every timing model arc that passes
