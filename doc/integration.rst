@@ -315,3 +315,34 @@ through them, are estimates. The LVS of the block traces metal to the cells'
 pins without device extraction, and the kit has no antenna rules, so
 antennas were not checked. The block's ports should be timed again once the
 memory compiler's views replace the abstract ones.
+
+Release 1.1
+-----------
+
+Release 1.1 is an ECO on the routed layout of release 1.0 (README, Status).
+For the chip it changes the following, and nothing else:
+
+- Function: STATUS bits 9 and 10 (SEQ_ERROR, ACKNAK_ERROR) are
+  write-one-to-clear. A STATUS write with a bit set outside 10:9 still
+  completes with apb_pslverr = 1 and changes nothing (Interface, STATUS).
+- Outline, pins, pin order, layers and the power grid are those of release
+  1.0. The sign-off's frozen check compares them with the released final
+  DEF and finds no change, and no released cell has moved.
+- The views are rebuilt from the ECO layout (build/eco/handoff/, the same
+  file names). The netlist has the 57 cells of the patch, 1,280 spare cells
+  and 2 hold buffers more, and 4 cells fewer. The spare cells are named
+  ``spare_<cluster>_<kind>_<n>``, with their tie nets
+  ``spare_<cluster>_tie_lo``. A chip-level check that flags unloaded cells or
+  flops off the scan chains must allow them.
+- Timing models: of the 7,292 port arcs of the SS model, 7,259 agree with
+  the timer on the routed design within 2 ps. The other 33 are pessimistic,
+  by up to 23.2 ps on the hold arc of apb_pwdata[22], whose bits now also
+  feed the STATUS write rule. No arc is optimistic by more than 1.8 ps.
+- The clock pairs at the fast registers are those of release 1.0, with one
+  path more from the APB domain to ACKNAK_ERROR in capture mode (+603.6 ps,
+  table above).
+- Clock insertion and skew moved a little where the new and spare flops
+  joined leaves: at most 322.2 ps of insertion (49.0 ps in the controller)
+  and 29.2 ps of skew at SS and FF, against 321.5 and 28.6 ps in release 1.0
+  (tests/check_clocks.py on the ECO layout; the table in Clocks is that of
+  release 1.0), within the limits of 380 and 60 ps.

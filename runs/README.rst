@@ -5,12 +5,18 @@ Each row is one run of the flow on the full design, at the slow corner for
 setup and the fast and slow corners for hold, with placement parasitics until
 the design is routed. WNS is the worst of func and capture modes per clock.
 The records beside this page give the cause and fix of each run that decided
-something. place.png and final.png are the placed and routed layouts of the
-last row, drawn by ``make place-picture`` and ``make route-picture`` and
-reduced to 800 pixels wide by ``make runs-picture``, which also copies
-floorplan.png (``make floorplan-picture``), the final layout without its
-wiring and with the cells coloured by unit. signoff.csv holds the
-figures of the last whole sign-off run, written by its ``--record``.
+something. place.png and final.png are the placed and routed layouts of
+release 1.0 (signoff-3), drawn by ``make place-picture`` and ``make
+route-picture`` and reduced to 800 pixels wide by ``make runs-picture``,
+which also copies floorplan.png (``make floorplan-picture``), the final
+layout without its wiring and with the cells coloured by unit.
+floorplan-1.1.png is the same picture of the ECO layout of release 1.1, with
+the spare cells in black (``make eco-picture``). signoff.csv holds the
+figures of the last whole sign-off run of each configuration, written by its
+``--record``: the rows named ``txls`` are those of release 1.0 (signoff-3),
+the rows named ``txls-eco`` those of release 1.1. The cells column of the
+release 1.1 rows gives the ECO's changes (the sign-off's frozen figures from
+signoff-4 on), and the last column the utilization of the final layout.
 
 .. list-table::
    :header-rows: 1
@@ -179,4 +185,59 @@ figures of the last whole sign-off run, written by its ``--record``.
      - 0
      - 0
      - 57 added, 4 removed, 1,280 spares
+     - 63.7%
+   * - `ci-4 <ci-4.rst>`_
+     - b517966
+     - landing check from a clean clone with release 1.1, passed
+     - +21.3 / 0 (flow's own extraction)
+     - +14.9 / 0
+     - not read
+     - +15.1
+     - 0
+     - 0
+     - 57 added, 4 removed, 1,280 spares
+     - 63.7%
+   * - `signoff-4 <signoff-4.rst>`_
+     - b517966
+     - make signoff of release 1.1 from a clean clone, SIGNOFF PASS, floorplan check crashed
+     - +28.8, worst of every clock, mode and corner
+     - (in the lane_clk figure)
+     - (in the lane_clk figure)
+     - +13.7
+     - 0
+     - 0
+     - 1,339 added, 4 removed, 0 moved
+     - 63.7%
+   * - `signoff-5 <signoff-5.rst>`_
+     - 74699f1
+     - make signoff of release 1.1 from a clean clone, SIGNOFF PASS and every own check
+     - +28.8, worst of every clock, mode and corner
+     - (in the lane_clk figure)
+     - (in the lane_clk figure)
+     - +13.7
+     - 0
+     - 0
+     - 1,339 added, 4 removed, 0 moved
+     - 63.7%
+   * - `ci-5 <ci-5.rst>`_
+     - 74699f1
+     - landing check from a clean clone, passed
+     - +21.3 / 0 (flow's own extraction)
+     - +14.9 / 0
+     - not read
+     - +15.1
+     - 0
+     - 0
+     - 57 added, 4 removed, 1,280 spares
+     - 63.7%
+   * - `release-2 <release-2.rst>`_
+     - 74699f1
+     - signoff run --release of release 1.1 on the signoff-5 layout, PASS
+     - +28.8, worst of every clock, mode and corner
+     - (in the lane_clk figure)
+     - (in the lane_clk figure)
+     - +13.7
+     - 0
+     - 0
+     - 1,339 added, 4 removed, 0 moved
      - 63.7%

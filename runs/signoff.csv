@@ -14,3 +14,18 @@ txls,setup_slack_ns,0.028819
 txls,synth_cells,70494
 txls,timed_endpoints,107416
 txls,wire_length_um,1.40621e+06
+txls-eco,bench_cycles,6748
+txls-eco,bench_flits_per_kcycle,498
+txls-eco,cell_area_um2,14396.8
+txls-eco,core_area_um2,46209.8
+txls-eco,die_area_um2,48358.1
+txls-eco,excepted_endpoints,6538
+txls-eco,exceptions,34
+txls-eco,hold_slack_ns,0.013726
+txls-eco,max_delays_ns,11.625
+txls-eco,period_ns,0.625
+txls-eco,power_mw,306.889
+txls-eco,setup_slack_ns,0.028818
+txls-eco,synth_cells,70547
+txls-eco,timed_endpoints,107482
+txls-eco,wire_length_um,1.40849e+06
