@@ -77,6 +77,10 @@ the 44 spare flops hang on a leaf behind a clock gate; doc/plan.rst, Spare
 cells). Its inputs are on the cluster's tie-low net and it stays off the
 scan chains until used. The spare cells are counted in the placed cell count and the
 threshold mix below (all 1,280 are RVT), and not in the synthesized count.
+No check of the sign-off needed an entry to allow them: signoff-5 passed
+with them in the layout, and signoff/txls_eco.toml lists none. The own
+floorplan check allows the spare flops off the scan chains only while they
+are unused.
 
 RTL freeze is at commit afaea78. The one RTL change since is that of release
 1.1 (runs/rtl-1.rst), kept as the patch eco/rtl.patch on the RTL of release
