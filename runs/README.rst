@@ -186,6 +186,17 @@ signoff-4 on), and the last column the utilization of the final layout.
      - 0
      - 57 added, 4 removed, 1,280 spares
      - 63.7%
+   * - `ci-4 <ci-4.rst>`_ (run before it)
+     - a3d8651
+     - landing check at the previous stop, FAILED after 40 min: the equivalence target rebuilt release 1.0 from the changed RTL and its checksum check failed
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
    * - `ci-4 <ci-4.rst>`_
      - b517966
      - landing check from a clean clone with release 1.1, passed

@@ -65,7 +65,7 @@ check, started from the released final DEF, counts for signoff-5:
 | cells_added | 1,339 | 57 cells of the patch, 1,280 spare cells, 2 hold buffers of the ECO timing round |
 | cells_removed | 4 | the old next-state gates of apb_pslverr, SEQ_ERROR and ACKNAK_ERROR, listed under [frozen] except |
 | cells_moved | 0 | |
-| nets_rerouted | 919 | the patch stage unrouted 155 nets by its own count; the rest was not broken down, and holds at least the 12 tie nets and the clock leaves that spare flops joined, and the nets of the ECO timing round |
+| nets_rerouted | 919 | the patch stage unrouted 155 nets by its own count (eco/apply.tcl); the other 764 were not broken down, so which of them the spare cells, the ECO timing round or the router's repair account for is not known |
 
 Ports, pins, pin order and outline are unchanged (frozen check). The spare
 cells are 12 clusters of inverters, buffers, NAND2, NOR2, AOI, OAI, XOR,
