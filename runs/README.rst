@@ -252,3 +252,14 @@ signoff-4 on), and the last column the utilization of the final layout.
      - 0
      - 1,339 added, 4 removed, 0 moved
      - 63.7%
+   * - `ci-6 <ci-6.rst>`_
+     - d83dae2
+     - landing check from a clean clone, passed (38 min, alone)
+     - +21.3 / 0 (flow's own extraction)
+     - +14.9 / 0
+     - not read
+     - +15.1
+     - 0
+     - 0
+     - 57 added, 4 removed, 1,280 spares
+     - 63.7%

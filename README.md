@@ -188,7 +188,7 @@ DEF of 1.0 and on the patched DEF of 1.1, and the project's own checks
 run, bump feed points, spare cells, netlist patch), each with a bad case that
 must fail. `make ci` passed from a clean checkout of commit 74699f1 in 42
 minutes, sharing the machine with the whole sign-off signoff-5
-(runs/ci-5.rst).
+(runs/ci-5.rst), and of commit d83dae2 in 38 minutes alone (runs/ci-6.rst).
 
 Outside CI, `make model` runs the replay protocol models, and `make signoff`
 builds whatever the build lacks up to the GDS of release 1.1, runs its whole
