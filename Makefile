@@ -17,6 +17,7 @@ include tests/tests.mk
 include tests/checks.mk
 include eco/eco.mk
 include eco/spares.mk
+include eco/eco2.mk
 include tests/faults.mk
 
 .PHONY: ci ci-eco eco-early bench test-model occ-sim occ-sim-bad early signoff signoff-1.0 runs-picture

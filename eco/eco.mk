@@ -33,18 +33,25 @@ $(eval $(call input_stamp,eco_final,$(ECO_BUILD)/eco.def flow/final_report.tcl,)
 # and a design description whose paths lead into the copy
 eco-src: $(ECO_DESIGN)
 
+# a copy of the design's files with patches applied, and a design description
+# whose paths lead into the copy
+# $(1): folder of the copy, $(2): patches in order, $(3): design description
+define eco_sources
+rm -rf $(1)
+mkdir -p $(1)/tests
+cp -r rtl sim tb model design.json $(1)/
+cp -r tests/test_model.py tests/cases $(1)/tests/
+for patch in $(2); do \
+  patch -s -p1 --fuzz=0 --no-backup-if-mismatch -r - -d $(1) < $$patch \
+    || { echo "eco-src: $$patch does not apply"; exit 1; }; done
+python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); root = sys.argv[2]; \
+  d["files"] = [root + f for f in d["files"]]; d["bench"]["files"] = [root + f for f in d["bench"]["files"]]; \
+  d["model"] = root + d["model"]; json.dump(d, open(sys.argv[3], "w"), indent=1)' \
+  $(1)/design.json $(1)/ $(3)
+endef
+
 $(ECO_DESIGN): $(TXLS_STAMPS)/eco_src.sha256
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)/tests
-	cp -r rtl sim tb model design.json $(ECO_SRC)/
-	cp -r tests/test_model.py tests/cases $(ECO_SRC)/tests/
-	for patch in $(ECO_PATCHES); do \
-	  patch -s -p1 --fuzz=0 --no-backup-if-mismatch -r - -d $(ECO_SRC) < $$patch \
-	    || { echo "eco-src: $$patch does not apply"; exit 1; }; done
-	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); root = sys.argv[2]; \
-	  d["files"] = [root + f for f in d["files"]]; d["bench"]["files"] = [root + f for f in d["bench"]["files"]]; \
-	  d["model"] = root + d["model"]; json.dump(d, open(sys.argv[3], "w"), indent=1)' \
-	  $(ECO_SRC)/design.json $(ECO_SRC)/ $@
+	$(call eco_sources,$(ECO_SRC),$(ECO_PATCHES),$@)
 
 eco-test-model: $(ECO_DESIGN)
 	cd $(ECO_SRC) && python3 -m unittest discover -s tests -p 'test_*.py'
