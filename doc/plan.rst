@@ -824,3 +824,29 @@ The spare cells are counted in the figures of the layout (logic cells, SLVT
 share, area and power), not in the synthesized count. ``make check-spares``
 holds the final layout to the 50 um reach, the mix, the tie-offs and a share
 of 1 to 2% of the logic cell area.
+
+Release 1.2
+~~~~~~~~~~~
+
+Release 1.2 is a metal-only change on the layout of release 1.1, whose base
+layers are taken as taped out. Every cell and fill cell keeps its master and
+place, and the new logic is made from spare cells of release 1.1 alone
+(eco/txls-1.2.fix). The change is the STATUS term of the write check in the
+APB domain, which feeds both apb_pslverr and the clear mask. Gate eco_087173
+(OA331) forms the write error of the four registers, and its pin A3 carried
+the OR of pwdata bits 15:11, 8 and 7:0 for STATUS. A3 is moved to the OR of
+bits 15:11 and 7:5, made by two NOR2 and one NAND2 of spare cluster 1 from
+released nets (bits 15:12 from _087994_, 7:6 from _087952_, and the input
+buffers of bits 11 and 5). Gate eco_087172, which drove A3, stays in place
+with its inputs and loses its load.
+
+The masks that the fix may change are M1, V1, M2, V2 and M3, chosen before
+the fix is routed. These are the lowest layers that reach the pins that the
+fix uses: every such pin is on M1 and is reached through V1, and a route of a
+few micrometres between the spare cluster and the APB logic takes both
+directions, M2 and M3. V3 to V9, M4 to M9 and the pad layer stay as taped out.
+A pin that leaves a routed net is cut off by removing its own branch on those
+layers, from the pin up to the first junction, other pin or layer outside the
+set, so a tie net loses only the vias and stubs of the freed spare inputs. The
+fix's nets are then routed alone on M2 and M3, with every other net held as
+it is, and their wires are spliced into the patched DEF.
