@@ -123,6 +123,31 @@ TXLS_ECO_IN=5_5_release.odb TXLS_ECO_OUT=5_6_patch TXLS_ECO_SDC=$(abspath $(TXLS
   || { tail -20 $(TXLS_ORFS_WORK)/logs/asap7/txls/$(TXLS_VARIANT)/5_6_patch.log; exit 1; }
 endef
 
+# release 1.2: the fix's nets routed alone in a scratch copy, the router's
+# rule check over the fix's window, and a DEF read into the flow's database
+# $(1): patched DEF, $(2): plan, $(3): work folder
+define run_fix_route
+rm -rf $(3) && mkdir -p $(3)
+TXLS_LEFS="$(TXLS_LEFS)" TXLS_DEF_IN=$(abspath $(1)) TXLS_ROUTE_PLAN=$(abspath $(2)) \
+  TXLS_WINDOW_MARGIN=$(ECO2_WINDOW_MARGIN) TXLS_ROUTE_BOTTOM=$(ECO2_ROUTE_BOTTOM) TXLS_ROUTE_TOP=$(ECO2_ROUTE_TOP) \
+  TXLS_WINDOW_OUT=$(abspath $(3))/window.txt TXLS_ROUTE_DRC=$(abspath $(3))/route.drc TXLS_DEF_OUT=$(abspath $(3))/routed.def \
+  $(TXLS_TIMER) eco/route_fix.tcl > $(3)/route.log 2>&1 || { tail -5 $(3)/route.log; exit 1; }
+grep "route_fix:\|Total wire length =\|Violations left" $(3)/route.log
+endef
+
+# $(1): DEF, $(2): window, $(3): report
+define run_fix_check
+TXLS_LEFS="$(TXLS_LEFS)" TXLS_DEF_IN=$(abspath $(1)) TXLS_WINDOW=$(abspath $(2)) TXLS_CHECK_OUT=$(abspath $(3)) \
+  $(TXLS_TIMER) eco/check_fix.tcl > $(3).log 2>&1 || { tail -3 $(3).log; exit 1; }
+grep "check_fix:" $(3).log
+endef
+
+# $(1): DEF, $(2): database
+define run_read_def
+TXLS_LEFS="$(TXLS_LEFS)" TXLS_DEF=$(abspath $(1)) TXLS_ODB=$(2) \
+  $(TXLS_TIMER) eco/read_def.tcl > $(2).log 2>&1 || { tail -5 $(2).log; exit 1; }
+endef
+
 define run_final
 cp $(TXLS_RESULTS)/5_4_eco.odb $(TXLS_RESULTS)/6_1_fill.odb
 cp $(TXLS_RESULTS)/5_route.sdc $(TXLS_RESULTS)/6_1_fill.sdc
