@@ -766,9 +766,12 @@ def main():
 
     # released cells that no longer reach a point
     before = live_cells(released, sink_nets(released, {}))
-    # the new cells' inputs on released nets keep those nets' drivers
+    # The new cells' inputs on released nets keep those nets' drivers. A released
+    # net can itself carry the prefix of new nets, from an earlier ECO.
+    new_nets = {net for master, connections in added.values() for pin, net in connections.items()
+                if pin in library.get(master, ({}, []))[0] or pin in ("QN", "Q")}
     reused = [net for master, connections in added.values() for net in connections.values()
-              if not net.startswith(("eco_", "@"))]
+              if net not in new_nets and not net.startswith("@")]
     after_sinks = [net for net in sink_nets(released, replaced) + reused if net in released.driver]
     after = live_cells(released, after_sinks)
     removed = sorted(before - after)

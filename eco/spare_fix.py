@@ -259,6 +259,7 @@ def prune(elements, freed_boxes, kept_boxes, allowed, tech_vias):
         return any(box[0] == node[0] and inside(node[1], box) for box in boxes)
 
     removed = set()
+    stubs = {}
     front = [(index, node) for index, element in enumerate(elements) for node in nodes(element)
              if at_pin(node, freed_boxes)]
     while front:
@@ -267,6 +268,15 @@ def prune(elements, freed_boxes, kept_boxes, allowed, tech_vias):
             continue
         element = elements[index]
         if not layers(element) <= allowed:
+            continue
+        # a wire that lands on a kept via outside the set is cut back to a
+        # stub of one pitch, so that the via's pad keeps its area
+        landing = [other for other in nodes(element) if any(
+            i not in removed and elements[i][0] == "via" and not layers(elements[i]) <= allowed
+            and touches(elements[i], other) for i in range(len(elements)))]
+        if element[0] == "segment" and landing:
+            stubs[index] = stub(element, landing[0][1])
+            removed.add(index)
             continue
         removed.add(index)
         for other in nodes(element):
@@ -278,7 +288,18 @@ def prune(elements, freed_boxes, kept_boxes, allowed, tech_vias):
                 continue
             if len(touching) == 1:
                 front.append((touching[0], other))
-    return removed
+    return removed, stubs
+
+
+def stub(element, end, length=36):
+    """The part of a segment within length of one end, as a wiring statement."""
+    _, layer, (first, second), _ = element
+    far = second if first == end else first
+    step = [0 if a == b else (length if b > a else -length) for a, b in zip(end, far)]
+    if any(abs(b - a) <= length for a, b, d in zip(end, far, step) if d):
+        return element[3]
+    near = (end[0] + step[0], end[1] + step[1])
+    return f"NEW {layer} ( {near[0]} {near[1]} ) ( {end[0]} {end[1]} )"
 
 
 def net_entries(lines, start, end, wanted):
@@ -360,6 +381,7 @@ def patch_def(args, uses, moves):
         entries[net] = (net, [], "+ USE SIGNAL", "")
 
     freed = defaultdict(list)
+    added = defaultdict(list)
     for instance, pin, old, new in moves:
         if instance not in components:
             fail(f"{args.def_files[0]} has no component {instance}")
@@ -375,9 +397,10 @@ def patch_def(args, uses, moves):
                     fail(f"{instance}/{pin} is on {name}, the fix says it is open")
         name, connections, attributes, wiring = entries[new]
         connections.append((instance, pin))
+        added[new].append((instance, pin))
 
     # pin shapes of every pin on a net that loses one
-    masters = {components[instance][0] for net in freed for instance, _ in entries[net][1] + freed[net]
+    masters = {components[instance][0] for net in entries for instance, _ in entries[net][1] + freed.get(net, [])
                if instance in components}
     pin_shapes = read_lef_pins(args.lef[1:], masters)
     tech_vias = read_tech_vias(args.lef[0])
@@ -399,13 +422,39 @@ def patch_def(args, uses, moves):
     for net, (name, connections, attributes, wiring) in entries.items():
         elements = parse_wiring(wiring) if wiring else []
         removed = set()
-        if net in freed and elements:
-            removed = prune(elements, boxes(freed[net]), boxes(connections), allowed, tech_vias)
+        stubs = {}
+        if freed.get(net) and elements:
+            removed, stubs = prune(elements, boxes(freed[net]), boxes(connections), allowed, tech_vias)
             if not removed:
                 fail(f"{net}: no wiring of the freed pins {freed[net]} was found to cut")
             for index in sorted(removed):
-                report.append(f"{net}: cut {' '.join(elements[index][3].split())}")
+                kept_part = f", kept {stubs[index]}" if index in stubs else ""
+                report.append(f"{net}: cut {' '.join(elements[index][3].split())}{kept_part}")
         statements[net] = [element[3] for index, element in enumerate(elements) if index not in removed]
+        statements[net] += [stubs[index] for index in sorted(stubs)]
+
+    # what the router joins: a new net whole, and on a routed net each added
+    # pin to the nearest pin that the net already reaches
+    def centre(pins):
+        box = boxes([pins])[0]
+        return ((box[1] + box[3]) / 2, (box[2] + box[4]) / 2)
+
+    if args.plan:
+        with open(args.plan, "w") as handle:
+            for net in fix_nets(moves):
+                name, connections, _, _ = entries[net]
+                if net in new_nets:
+                    terminals = connections
+                elif added[net]:
+                    existing = [pin for pin in connections if pin not in added[net] and pin[0] != "PIN"]
+                    if not existing:
+                        fail(f"{net} has no instance pin to join")
+                    target = centre(added[net][0])
+                    nearest = min(existing, key=lambda pin: abs(centre(pin)[0] - target[0]) + abs(centre(pin)[1] - target[1]))
+                    terminals = added[net] + [nearest]
+                else:
+                    continue
+                handle.write(" ".join([net] + [f"{instance}/{pin}" for instance, pin in terminals]) + "\n")
 
     replaced = {}
     for net, (first, last) in spans.items():
@@ -438,6 +487,61 @@ def patch_def(args, uses, moves):
     print(f"spare_fix: {len(spans)} nets changed, {len(new_nets)} added, {len(report)} wiring elements cut, in {args.def_files[1]}")
 
 
+def splice(args):
+    """Adds the router's wires of the planned nets to the patched DEF."""
+    with open(args.plan) as handle:
+        planned = [line.split()[0] for line in handle if line.strip()]
+    with open(args.splice) as handle:
+        routed_lines = handle.readlines()
+    start = next(i for i, line in enumerate(routed_lines) if line.startswith("NETS")) + 1
+    end = next(i for i, line in enumerate(routed_lines) if line.startswith("END NETS"))
+    routed_spans = net_entries(routed_lines, start, end, set(planned))
+    with open(args.def_files[0]) as handle:
+        lines = handle.readlines()
+    start = next(i for i, line in enumerate(lines) if line.startswith("NETS")) + 1
+    end = next(i for i, line in enumerate(lines) if line.startswith("END NETS"))
+    spans = net_entries(lines, start, end, set(planned))
+    allowed = set(args.layers)
+    tech_vias = read_tech_vias(args.lef[0])
+    replaced = {}
+    added = 0
+    for net in planned:
+        if net not in routed_spans or net not in spans:
+            fail(f"{net} is missing from the routed or the patched DEF")
+        first, last = routed_spans[net]
+        new_wiring = split_entry("".join(routed_lines[first:last]))[3]
+        if not new_wiring:
+            fail(f"the router left {net} without wires")
+        elements = parse_wiring(new_wiring)
+        for kind, layer, shape, statement in elements:
+            used = set(via_layers(shape[1], tech_vias)) if kind == "via" else {layer}
+            if not used <= allowed:
+                fail(f"{net}: the router used {' '.join(sorted(used - allowed))}: {statement.strip()}")
+        first, last = spans[net]
+        name, connections, attributes, wiring = split_entry("".join(lines[first:last]))
+        existing = parse_wiring(wiring) if wiring else []
+        statements = [element[3] for element in existing]
+        # a via that the router put exactly where the net already has one is dropped
+        known = {(kind, layer, shape) for kind, layer, shape, _ in existing}
+        new = [element for element in elements if element[:3] not in known]
+        statements += [element[3] for element in new]
+        added += len(new)
+        replaced[first] = (last, join_entry(name, connections, attributes, statements))
+    output = []
+    index = 0
+    while index < len(lines):
+        if index in replaced:
+            last, text = replaced[index]
+            output.extend(text)
+            index = last
+            continue
+        output.append(lines[index])
+        index += 1
+    with open(args.def_files[1], "w") as handle:
+        handle.writelines(output)
+    print(f"spare_fix: {added} wiring elements of {len(planned)} nets spliced into {args.def_files[1]}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--fix", required=True)
@@ -447,8 +551,13 @@ def main():
     parser.add_argument("--layers", nargs="+", help="the layers that the fix may change")
     parser.add_argument("--nets", help="write the fix's nets to this file")
     parser.add_argument("--report", help="write what the DEF patch removed to this file")
+    parser.add_argument("--plan", help="write the nets and pins for the router to this file")
+    parser.add_argument("--splice", help="routed DEF whose wires of the planned nets join the DEF (with --plan)")
     args = parser.parse_args()
     uses, moves = read_fix(args.fix)
+    if args.splice:
+        splice(args)
+        return
     if args.nets:
         with open(args.nets, "w") as handle:
             handle.write("".join(net + "\n" for net in fix_nets(moves)))

@@ -9,20 +9,22 @@
 #   _031952_  OR of bits 7:6 (_087952_)
 #   net1198   bit 5 (input1230)
 # eco_087172, which drove A3, keeps its place and inputs and loses its load.
+# The spares are ones whose freed inputs the router could reach on M2 and M3:
+# in the middle of the cluster the tie net's wires run over the inputs.
 
 # spare cell, master, function taken
-use spare_1_nor_13 NOR2x2_ASAP7_75t_R "bits 15:11 all 0"
-use spare_1_nor_11 NOR2x2_ASAP7_75t_R "bits 7:5 all 0"
-use spare_1_nand_3 NAND2x1_ASAP7_75t_R "a bit of 15:11 or 7:5 set"
+use spare_1_nor_4 NOR2x1_ASAP7_75t_R "bits 15:11 all 0"
+use spare_1_nor_2 NOR2x1_ASAP7_75t_R "bits 7:5 all 0"
+use spare_1_nand_7 NAND2x1_ASAP7_75t_R "a bit of 15:11 or 7:5 set"
 
 # instance, pin, net it leaves (- for an open output), net it joins
-move spare_1_nor_13 A spare_1_tie_lo _031997_
-move spare_1_nor_13 B spare_1_tie_lo net1173
-move spare_1_nor_13 Y - eco2_status_zero_15_11
-move spare_1_nor_11 A spare_1_tie_lo _031952_
-move spare_1_nor_11 B spare_1_tie_lo net1198
-move spare_1_nor_11 Y - eco2_status_zero_7_5
-move spare_1_nand_3 A spare_1_tie_lo eco2_status_zero_15_11
-move spare_1_nand_3 B spare_1_tie_lo eco2_status_zero_7_5
-move spare_1_nand_3 Y - eco2_status_unused_set
+move spare_1_nor_4 A spare_1_tie_lo _031997_
+move spare_1_nor_4 B spare_1_tie_lo net1173
+move spare_1_nor_4 Y - eco2_status_zero_15_11
+move spare_1_nor_2 A spare_1_tie_lo _031952_
+move spare_1_nor_2 B spare_1_tie_lo net1198
+move spare_1_nor_2 Y - eco2_status_zero_7_5
+move spare_1_nand_7 A spare_1_tie_lo eco2_status_zero_15_11
+move spare_1_nand_7 B spare_1_tie_lo eco2_status_zero_7_5
+move spare_1_nand_7 Y - eco2_status_unused_set
 move eco_087173 A3 eco_030917 eco2_status_unused_set
