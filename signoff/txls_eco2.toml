@@ -1,4 +1,4 @@
-include = ["signoff/txls.limits.toml", "signoff/txls.bumps.toml", "signoff/txls.common.toml"]
+include = ["signoff/txls.limits.toml", "signoff/txls.bumps.toml", "signoff/txls.common.toml", "signoff/txls_eco2.faults.toml"]
 name = "txls-eco2"
 design = "build/eco2/design.json"
 patience = 2
@@ -6,6 +6,12 @@ patience = 2
 # Release 1.2, the metal-only fix on the layout of release 1.1. The
 # synthesized netlist is the reference of release 1.1 with the difference to
 # the synthesized changed RTL applied (make eco2-reference).
+
+# The bench faults come from the included txls_eco2.faults.toml, one entry for
+# each patch in tests/faults (make fault-entries). Every fault builds the bench
+# and runs all twelve runs. The 30 took 14.6 minutes on four cores
+# (runs/faults-1.rst), so they run in every whole sign-off, not at a release
+# only.
 [files]
 synth = "build/eco2/synth/txls_eco2.v"
 def = "build/eco2/final.def"
