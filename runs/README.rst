@@ -263,3 +263,14 @@ signoff-4 on), and the last column the utilization of the final layout.
      - 0
      - 57 added, 4 removed, 1,280 spares
      - 63.7%
+   * - `faults-1 <faults-1.rst>`_
+     - 6917f58
+     - sign-off faults of release 1.2 alone: 11 of 30 caught, the other 19 name runs that fail without a fault (14.6 min on four cores)
+     - no layout
+     - no layout
+     - no layout
+     - no layout
+     - no layout
+     - no layout
+     - no layout
+     - no layout

@@ -147,9 +147,12 @@ Open and not checked:
   models are checked for ports only.
 - The spare cells' tie nets and clock branches are routed and timed by the
   sign-off, but no fix that uses a spare cell has been tried.
-- The bench's fault patches (`make bench-faults`) and the two added mutant
-  tests were written with the RTL at hand. A ready that is late only on the
-  functional reset path is not checked.
+- The bench's fault patches and the two added mutant tests were written with
+  the RTL at hand. A ready that is late only on the functional reset path is
+  not checked.
+- The sign-off counts a bench fault as caught when the run that its patch
+  names goes from pass to fail. It does not read the first error that the
+  patch expects, so another check of the same run could take the catch.
 - `make margins` was not run on the release 1.1 layout.
 
 The run records under [runs/](runs/README.rst) give the history.
@@ -185,8 +188,8 @@ release 1.1 on it, the equivalence proof of the ECO's final netlist against
 the changed RTL, the sign-off command's early constraint check on the placed
 DEF of 1.0 and on the patched DEF of 1.1, and the project's own checks
 (floorplan, flow, clock trees, threshold mix, latency, scan flush, four-state
-run, bump feed points, spare cells, netlist patch), each with a bad case that
-must fail. `make ci` passed from a clean checkout of commit 74699f1 in 42
+run, bump feed points, spare cells, netlist patch, fault entries), each with a
+bad case that must fail. `make ci` passed from a clean checkout of commit 74699f1 in 42
 minutes, sharing the machine with the whole sign-off signoff-5
 (runs/ci-5.rst), and of commit d83dae2 in 38 minutes alone (runs/ci-6.rst).
 
@@ -194,12 +197,20 @@ Outside CI, `make model` runs the replay protocol models, and `make signoff`
 builds whatever the build lacks up to the GDS of release 1.1, runs its whole
 sign-off (with `SIGNOFF_FLAGS=--record` or `--release` passed to it) and then
 every own check on the ECO layout, the hand-off check included. `make
-bench-faults` runs the bench of release 1.1 against 30 broken copies, each of
-which one named check must catch (about 2 minutes each, one at a time; all 30
-were caught on the content of commit b517966, tb/README.rst in
-eco/bench.patch lists them). `make margins` times each path class on the
-final layout of release 1.0 with the sign-off's parasitics. `make bumps`
-writes the power feed points again after the core or the M9 straps move.
+margins` times each path class on the final layout of release 1.0 with the
+sign-off's parasitics. `make bumps` writes the power feed points again after
+the core or the M9 straps move.
+
+The bench's fault patches in tests/faults are the sign-off's own faults of
+release 1.2. `make fault-entries` writes one `[[fault]]` entry for each patch
+into signoff/txls_eco2.faults.toml, which signoff/txls_eco2.toml includes,
+and CI checks that the committed file matches the patches. Each entry plants
+its patch in a copy of the project, in the sources of release 1.2 under
+build/eco2/src, and the bench run that the patch names must go from pass to
+fail. A new patch needs a first line that says `deliberate test bug`, a
+`# run:` line with the run's plusargs and an `# expect:` line with its first
+error. `make eco2-faults` runs the faults alone, which needs only `make
+eco2-src` and no layout (runs/faults-1.rst).
 
 The project needs the installed sign-off command `signoff`, the OpenROAD flow
 scripts in `$FLOW_HOME`, Verilator, and the synthesis, place-and-route,
