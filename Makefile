@@ -2,8 +2,10 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := ci
 
 SIGNOFF ?= signoff
-# release 1.1 is the ECO on the layout of release 1.0 (eco/eco.mk)
-SIGNOFF_CONFIG = signoff/txls_eco.toml
+# release 1.2 is the metal-only fix on the layout of release 1.1 (eco/eco2.mk),
+# which is the ECO on the layout of release 1.0 (eco/eco.mk)
+SIGNOFF_CONFIG = signoff/txls_eco2.toml
+SIGNOFF_CONFIG_1_1 = signoff/txls_eco.toml
 SIGNOFF_CONFIG_1_0 = signoff/txls.toml
 SIGNOFF_FLAGS ?=
 
@@ -20,23 +22,26 @@ include eco/spares.mk
 include eco/eco2.mk
 include tests/faults.mk
 
-.PHONY: ci ci-eco eco-early bench test-model occ-sim occ-sim-bad early signoff signoff-1.0 runs-picture
+.PHONY: ci ci-eco2 eco-early eco2-early bench test-model occ-sim occ-sim-bad early signoff signoff-1.1 signoff-1.0 runs-picture
 
-# The landing check: the bench of release 1.1 with mutants and coverage, the flow of release 1.0 through
-# routing and its checksum, the ECO of release 1.1 and its equivalence, early constraints and the own checks.
-ci: bench test-model eco-test-model occ-sim occ-sim-bad fault-entries-check fault-entries-bad place early check-floorplan check-floorplan-faults \
-  check-flow-bad four-state-bad check-latency-bad check-vt-bad check-clocks-bad eco-release eco-release-bad ci-eco
+# The landing check: the bench of release 1.2 with mutants and coverage, the flow of release 1.0 through
+# routing and its checksum, the ECO of release 1.1 and its checksum, the fix of release 1.2, its
+# equivalence, early constraints and the own checks.
+ci: bench test-model eco2-test-model occ-sim occ-sim-bad fault-entries-check fault-entries-bad place early check-floorplan \
+  check-floorplan-faults check-flow-bad four-state-bad check-latency-bad check-vt-bad check-clocks-bad eco-release eco-release-bad \
+  eco2-release eco2-release-bad ci-eco2
 
-# checks of the ECO's layout, with the ECO's files
-ECO_CI_CHECKS = eco-early eco-netpatch-check eco-equivalence check-floorplan check-floorplan-spares-bad check-flow check-clocks check-vt check-latency \
-  scan-shift scan-shift-bad eco-four-state check-bumps check-bumps-bad check-spares check-spares-bad
+# checks of the fixed layout, with the files of release 1.2
+ECO2_CI_CHECKS = eco2-early eco2-fix-check eco2-fix-check-bad eco2-equivalence check-floorplan check-floorplan-spares-bad \
+  check-flow check-clocks check-vt check-latency scan-shift scan-shift-bad eco2-four-state check-bumps check-bumps-bad \
+  check-spares check-spares-bad
 
-ci-eco: eco-final eco-reference
-	@for check in $(ECO_CI_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check $(ECO_CHECK_VARS) || { echo "ci-eco: $$check failed"; exit 1; }; \
+ci-eco2: eco2-final eco2-reference
+	@for check in $(ECO2_CI_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check $(ECO2_CHECK_VARS) || { echo "ci-eco2: $$check failed"; exit 1; }; \
 	done
 
-bench: $(ECO_DESIGN)
+bench: $(ECO2_DESIGN)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/bench
 
 occ-sim:
@@ -51,27 +56,47 @@ occ-sim-bad:
 test-model:
 	python3 -m unittest discover -s tests -p 'test_*.py'
 
-# release 1.0 on its placement, release 1.1 on the patched layout
+# release 1.0 on its placement, releases 1.1 and 1.2 on their patched layouts
 early: $(TXLS_BUILD)/place.def
 	$(SIGNOFF) run $(SIGNOFF_CONFIG_1_0) --early $< --out build/signoff/early
 
 eco-early: $(ECO_BUILD)/patch.def
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $< --out build/signoff/eco-early
+	$(SIGNOFF) run $(SIGNOFF_CONFIG_1_1) --early $< --out build/signoff/eco-early
 
-# The whole sign-off of release 1.1 and the project's own checks, from whatever
-# the build lacks up to the GDS of the ECO. The checks of the released layout
-# read the ECO's files through ECO_CHECK_VARS.
-TXLS_OWN_CHECKS = eco-release eco-release-bad eco-netpatch-check check-floorplan check-floorplan-spares-bad check-flow check-clocks check-vt \
-  check-latency scan-shift eco-four-state check-spares check-spares-bad check-views check-views-bad
+eco2-early: $(ECO2_BUILD)/patch.def
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $< --out build/signoff/eco2-early
+
+# The whole sign-off of release 1.2 and the project's own checks, from whatever
+# the build lacks up to the GDS of the fix. The checks of the released layout
+# read the files of release 1.2 through ECO2_CHECK_VARS.
+TXLS_OWN_CHECKS = eco-release eco-release-bad eco2-release eco2-release-bad eco2-fix-check eco2-fix-check-bad \
+  check-floorplan check-floorplan-spares-bad check-flow check-clocks check-vt check-latency scan-shift eco2-four-state \
+  check-spares check-spares-bad check-views check-views-bad
+ECO2_CHECK_VARS = TXLS_VARIANT=eco2 TXLS_HANDOFF=$(ECO2_BUILD)/handoff TXLS_HANDOFF_SPEF=$(ECO2_BUILD)/extract/txls.spef \
+  CHECK_LATENCY_NETLIST=$(ECO2_NETLIST) CHECK_FLOORPLAN_DEF=$(ECO2_BUILD)/final.def CHECK_FLOORPLAN_NETLIST=$(ECO2_NETLIST) \
+  CHECK_FLOW_DEF=$(ECO2_BUILD)/final.def CHECK_FLOW_TIMING=$(ECO2_BUILD)/final_timing.txt CHECK_FLOW_BUILD=$(ECO2_BUILD) \
+  SPARES_DEF=$(ECO2_BUILD)/final.def SPARES_FIX=$(ECO2_FIX)
+
+signoff: eco2-gds eco2-reference
+	@status=0; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	for check in $(TXLS_OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check $(ECO2_CHECK_VARS) || { echo "signoff: $$check failed"; status=1; }; \
+	done; \
+	exit $$status
+
+# the sign-off of release 1.1 as it was run at commit 74699f1, on the rebuilt released layout
+TXLS_OWN_CHECKS_1_1 = eco-release eco-release-bad eco-netpatch-check check-floorplan check-floorplan-spares-bad check-flow \
+  check-clocks check-vt check-latency scan-shift eco-four-state check-spares check-spares-bad check-views check-views-bad
 ECO_CHECK_VARS = TXLS_VARIANT=eco TXLS_HANDOFF=$(ECO_BUILD)/handoff TXLS_HANDOFF_SPEF=$(ECO_BUILD)/extract/txls.spef \
   CHECK_LATENCY_NETLIST=$(ECO_NETLIST) CHECK_FLOORPLAN_DEF=$(ECO_BUILD)/final.def CHECK_FLOORPLAN_NETLIST=$(ECO_NETLIST) \
   CHECK_FLOW_DEF=$(ECO_BUILD)/final.def CHECK_FLOW_TIMING=$(ECO_BUILD)/final_timing.txt CHECK_FLOW_BUILD=$(ECO_BUILD)
 
-signoff: eco-gds eco-reference
+signoff-1.1: eco-gds eco-reference
 	@status=0; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
-	for check in $(TXLS_OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check $(ECO_CHECK_VARS) || { echo "signoff: $$check failed"; status=1; }; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG_1_1) $(SIGNOFF_FLAGS) || status=1; \
+	for check in $(TXLS_OWN_CHECKS_1_1); do \
+	  $(MAKE) --no-print-directory $$check $(ECO_CHECK_VARS) || { echo "signoff-1.1: $$check failed"; status=1; }; \
 	done; \
 	exit $$status
 

@@ -154,3 +154,22 @@ eco2-gds: $(TXLS_ORFS_WORK)/results/asap7/txls/eco2/6_final.gds
 $(TXLS_ORFS_WORK)/results/asap7/txls/eco2/6_final.gds: $(ECO2_BUILD)/final.def
 	$(call run_gds)
 $(TXLS_ORFS_WORK)/results/asap7/txls/eco2/6_final.gds: private TXLS_VARIANT = eco2
+
+# floorplan picture of the fixed layout, the spare cells that the fix uses ringed
+ECO2_USED_SPARES = $(shell awk '$$1 == "use" { print $$2 }' $(ECO2_FIX))
+
+eco2-picture: $(ECO2_BUILD)/floorplan.png
+
+$(ECO2_BUILD)/floorplan.png: $(ECO2_BUILD)/final.def flow/unit_picture.py $(ECO2_FIX)
+	$(or $(PYTHON_EXE),python3) flow/unit_picture.py --def $< --lef $(TXLS_LEFS) --out $@ \
+	  --mark $(ECO2_USED_SPARES) --mark-label "spare cells used by release 1.2" > $@.log
+
+# no control output unknown after reset, on the changed RTL and its synthesized netlist
+eco2-four-state: $(ECO2_NETLIST)
+	tests/four_state.sh --design-root $(ECO2_SRC) --work $(ECO2_BUILD)/four_state/rtl
+	tests/four_state.sh --netlist $(ECO2_NETLIST) --work $(ECO2_BUILD)/four_state/netlist
+
+# the fixed layout's netlist against the changed RTL, with the final DEF taken as made
+eco2-equivalence: $(ECO2_BUILD)/final.def
+	$(MAKE) --no-print-directory -o $(ECO2_BUILD)/final.def equivalence TXLS_VARIANT=eco2 TXLS_DESIGN=$(ECO2_DESIGN) TXLS_EQ=$(ECO2_BUILD)/eq \
+	  TXLS_EQ_STAGES=$(ECO2_BUILD)/synth/stages TXLS_LAST_DEF=$(ECO2_BUILD)/final.def

@@ -1,6 +1,8 @@
 SPARES_DEF ?= build/eco/final.def
 SPARES_WORK ?= build/spares
-CHECK_SPARES = python3 tests/check_spares.py
+# a fix's used spare cells take the connections that the fix gives them
+SPARES_FIX ?=
+CHECK_SPARES = python3 tests/check_spares.py $(if $(SPARES_FIX),--fix $(SPARES_FIX))
 
 .PHONY: check-spares check-spares-bad
 
@@ -29,6 +31,13 @@ check-spares-bad:
 	status=0; $(CHECK_SPARES) --def $(SPARES_WORK)/no_spares.def > $(SPARES_WORK)/no_spares.out || status=$$?; \
 	cat $(SPARES_WORK)/no_spares.out; \
 	if [ $$status -ne 2 ]; then echo "check-spares-bad: a DEF without spare cells was not refused (exit $$status)"; failed=1; fi; \
+	if [ -n "$(SPARES_FIX)" ]; then \
+	  sed 's/ ( spare_1_nor_4 A )//' $(SPARES_DEF) > $(SPARES_WORK)/used_open.def; \
+	  status=0; $(CHECK_SPARES) --def $(SPARES_WORK)/used_open.def > $(SPARES_WORK)/used_open.out || status=$$?; \
+	  grep FAIL $(SPARES_WORK)/used_open.out | head -3; \
+	  if [ $$status -ne 1 ] || ! grep -q "spare_1_nor_4 A: used spare on nothing" $(SPARES_WORK)/used_open.out; then \
+	    echo "check-spares-bad: a used spare cut off from its net passed (exit $$status)"; failed=1; fi; \
+	fi; \
 	if [ $$failed -ne 0 ]; then exit 1; fi
 	@rm -f $(SPARES_WORK)/*.def
 	@echo "check-spares-bad: every faulty copy failed as it must"

@@ -25,6 +25,7 @@ NEUTRAL_COLOUR = "#d9d9d9"
 MACRO_COLOUR = "#b8c2d0"
 MACRO_FRAME = "#55606e"
 MARKER = "#8e24aa"
+MARK_COLOUR = "#ff1744"
 INK = "#202020"
 FONT_SIZE = "1"
 CHARACTER_PIXELS = 9
@@ -210,6 +211,8 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--width", type=int, default=1200)
+    parser.add_argument("--mark", nargs="*", default=[], help="cells to ring, such as the spare cells that a fix uses")
+    parser.add_argument("--mark-label", default="spare cells used by the fix")
     args = parser.parse_args()
 
     sizes, pins, blocks = read_lefs(args.lef)
@@ -239,6 +242,7 @@ def main():
     counts = collections.Counter()
     macros = []
     controllers = collections.defaultdict(list)
+    marked = []
     for name, macro, x, y, orient in design["components"]:
         kind = kinds[name]
         if kind == "physical":
@@ -262,6 +266,8 @@ def main():
             counts["unreached"] += 1
         if re.match(r"u_(lane|flit)_occ\.", name):
             controllers[name.split(".")[0]].append(box.center())
+        if name in args.mark:
+            marked.append(box)
     if len(macros) != 20:
         sys.exit("unit_picture: %d macros in the layout, 20 expected" % len(macros))
 
@@ -309,8 +315,31 @@ def main():
                                                 start + (len(name) * CHARACTER_PIXELS + 3) * pixel, y + 8 * pixel))
         label(ink, name, start, y, centre=False)
 
+    # marked cells, drawn larger than they are and ringed together
+    if len(marked) != len(args.mark):
+        sys.exit("unit_picture: %d of the %d cells to mark are in the layout" % (len(marked), len(args.mark)))
+    mark_layer = layout.layer(25, 0)
+    if marked:
+        for box in marked:
+            centre = box.center()
+            top.shapes(mark_layer).insert(db.Box(centre.x - 3 * pixel, centre.y - 3 * pixel,
+                                                 centre.x + 3 * pixel, centre.y + 3 * pixel))
+        span = db.Box()
+        for box in marked:
+            span += box
+        centre = span.center()
+        radius = max(span.width(), span.height()) / 2 + 4 * micron
+        top.shapes(marker_layer).insert(ring(centre.x, centre.y, int(radius), 3 * pixel))
+        start = centre.x + radius + micron
+        top.shapes(backing_layer).insert(db.Box(start - 3 * pixel, centre.y - 8 * pixel,
+                                                start + (len(args.mark_label) * CHARACTER_PIXELS + 3) * pixel,
+                                                centre.y + 8 * pixel))
+        label(ink, args.mark_label, start, centre.y, centre=False)
+
     # legend
     entries = [(text, unit_layers[index]) for index, (text, _, _) in enumerate(UNITS)]
+    if marked:
+        entries.append((args.mark_label, mark_layer))
     entries += [(NEUTRAL_LABEL, neutral_layer), ("SRAM macro", macro_layer)]
     swatch = 12 * pixel
     x = die.left
@@ -338,7 +367,7 @@ def main():
     view.clear_layers()
     styles = [(neutral_layer, NEUTRAL_COLOUR, NEUTRAL_COLOUR)]
     styles += [(layer, UNITS[index][1], UNITS[index][1]) for index, layer in enumerate(unit_layers)]
-    styles += [(macro_layer, MACRO_COLOUR, MACRO_FRAME), (marker_layer, MARKER, MARKER),
+    styles += [(macro_layer, MACRO_COLOUR, MACRO_FRAME), (mark_layer, MARK_COLOUR, MARK_COLOUR), (marker_layer, MARKER, MARKER),
                (backing_layer, "#ffffff", "#ffffff"), (ink_layer, INK, INK)]
     for layer, fill, frame_colour in styles:
         node = lay.LayerPropertiesNode()

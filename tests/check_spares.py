@@ -138,7 +138,19 @@ def main():
     parser.add_argument("--lef", nargs="+",
                         default=sorted(glob.glob(os.path.join(os.environ.get("FLOW_HOME", "/nonexistent"),
                                                               "platforms/asap7/lef/*.lef"))))
+    parser.add_argument("--fix", help="metal-only fix whose used spare cells take the connections that it gives")
     args = parser.parse_args()
+
+    # connections that a fix gives its used spare cells
+    used = {}
+    if args.fix:
+        sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "eco"))
+        from spare_fix import read_fix
+        uses, moves = read_fix(args.fix)
+        used = {name: {} for name in uses}
+        for name, pin, _, net in moves:
+            if name in used:
+                used[name][pin] = net
 
     try:
         masters = read_lef(args.lef)
@@ -243,6 +255,10 @@ def main():
                 if use in ("POWER", "GROUND"):
                     continue
                 net = pin_net.get((name, pin))
+                if name in used and pin in used[name]:
+                    if net != used[name][pin]:
+                        faults.append(f"{name} {pin}: used spare on {net or 'nothing'}, the fix gives {used[name][pin]}")
+                    continue
                 if is_tie:
                     if net is None or not TIE_NET.match(net):
                         faults.append(f"{name} {pin}: a tie cell of cluster {cluster} drives {net or 'nothing'}, not a tie net")
@@ -322,8 +338,15 @@ def main():
         print(f"FAIL spare area {spare_area:.2f} um2 is {share:.2f}% of the logic cell area, outside {SHARE_PCT[0]:.0f} to {SHARE_PCT[1]:.0f}%")
         failures.append("share")
 
+    missing = sorted(name for name in used if name not in components)
+    for name in missing:
+        print(f"FAIL {name}: the fix uses it, the DEF has no such spare cell")
+    failures.extend(missing)
+
     count = sum(len(members) for members in spares.values())
     at = f" at ({worst_at[0]:.1f}, {worst_at[1]:.1f}) um" if worst_at else ""
+    if used:
+        print(f"  {len(used)} spare cells used by the fix: {' '.join(sorted(used))}")
     print(f"  {len(spares)} clusters, {len(complete)} complete, {count} spare cells, {spare_area:.2f} um2, "
           f"{share:.2f}% of {logic_area:.1f} um2 in {len(logic)} logic cells")
     print(f"  worst distance from a logic cell to a spare cell of a complete cluster {worst:.1f} um{at}, "
