@@ -32,7 +32,7 @@ ci: bench test-model eco2-test-model occ-sim occ-sim-bad fault-entries-check fau
   eco2-release eco2-release-bad ci-eco2
 
 # checks of the fixed layout, with the files of release 1.2
-ECO2_CI_CHECKS = eco2-early eco2-fix-check eco2-fix-check-bad eco2-equivalence check-floorplan check-floorplan-spares-bad \
+ECO2_CI_CHECKS = eco2-early eco2-fix-check eco2-fix-check-bad eco2-check-fix-bad eco2-equivalence check-floorplan check-floorplan-spares-bad \
   check-flow check-clocks check-vt check-latency scan-shift scan-shift-bad eco2-four-state check-bumps check-bumps-bad \
   check-spares check-spares-bad
 
@@ -69,7 +69,7 @@ eco2-early: $(ECO2_BUILD)/patch.def
 # The whole sign-off of release 1.2 and the project's own checks, from whatever
 # the build lacks up to the GDS of the fix. The checks of the released layout
 # read the files of release 1.2 through ECO2_CHECK_VARS.
-TXLS_OWN_CHECKS = eco-release eco-release-bad eco2-release eco2-release-bad eco2-fix-check eco2-fix-check-bad \
+TXLS_OWN_CHECKS = eco-release eco-release-bad eco2-release eco2-release-bad eco2-fix-check eco2-fix-check-bad eco2-check-fix-bad \
   check-floorplan check-floorplan-spares-bad check-flow check-clocks check-vt check-latency scan-shift eco2-four-state \
   check-spares check-spares-bad check-views check-views-bad
 ECO2_CHECK_VARS = TXLS_VARIANT=eco2 TXLS_HANDOFF=$(ECO2_BUILD)/handoff TXLS_HANDOFF_SPEF=$(ECO2_BUILD)/extract/txls.spef \

@@ -850,3 +850,33 @@ layers, from the pin up to the first junction, other pin or layer outside the
 set, so a tie net loses only the vias and stubs of the freed spare inputs. The
 fix's nets are then routed alone on M2 and M3, with every other net held as
 it is, and their wires are spliced into the patched DEF.
+
+The fix is built in these steps (eco/eco2.mk):
+
+1. The final DEF of release 1.1 is rebuilt from committed files and must have
+   the SHA-256 that a clean rebuild of commit 74699f1 gave
+   (``make eco2-release``).
+2. eco/spare_fix.py applies eco/txls-1.2.fix to a copy of that DEF. Each
+   freed spare input leaves the tie net, and eco_087173/A3 leaves
+   eco_030917. A freed pin's own branch is removed on the allowed layers, up
+   to the first junction or other pin. A wire that ends on a kept via above
+   the set is cut back to a stub of one track pitch, so that the via's M3
+   pad keeps its minimum area.
+3. eco/route_fix.tcl routes the seven nets that need new wires in a scratch
+   copy of the design. Every other net's wires become fixed special wiring,
+   so the router can only add wires, and only on M2 and M3. A released net
+   that gains a pin is joined from its new pin to its nearest old pin. The
+   router's wires of those nets are then added to the patched DEF, and the
+   router's own rule check must find nothing in the fix's window.
+4. The fixed DEF is read into the flow's database for the final report, the
+   timing of every mode and the GDS. The fixed netlist must equal the
+   reference netlist of the sign-off's equivalence check at every point
+   (``make eco2-fix-check``).
+
+The spares are NOR2 spare_1_nor_4 (bits 15:11), NOR2 spare_1_nor_2 (bits
+7:5) and NAND2 spare_1_nand_7, on the west side of cluster 1, about 14 um
+from eco_087173. In the middle of the cluster the tie net's wires run over
+the spare inputs, and the router found no way into several of them
+(runs/eco-2.rst). The fix changes nine nets: the tie net and
+eco_030917, which are only cut, four released nets that gain a branch, and
+three new nets. Their new wires are 147 um long on M2 and M3.

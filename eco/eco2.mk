@@ -135,6 +135,28 @@ $(ECO2_BUILD)/fixed.def: $(TXLS_STAMPS)/eco2_route.sha256
 	$(call run_fix_check,$@.new,$(ECO2_BUILD)/route/window.txt,$(ECO2_BUILD)/route/check.rpt)
 	mv $@.new $@
 
+# the router's rule check over the fix's window, on any DEF; a copy in which
+# one wire of a new net is drawn again on another must fail it
+ECO2_CHECK_DEF ?= $(ECO2_BUILD)/fixed.def
+
+.PHONY: eco2-check-fix eco2-check-fix-bad
+
+eco2-check-fix: $(ECO2_CHECK_DEF)
+	$(call run_fix_check,$(ECO2_CHECK_DEF),$(ECO2_BUILD)/route/window.txt,$(ECO2_BUILD)/cases/check.rpt)
+
+eco2-check-fix-bad: $(ECO2_BUILD)/fixed.def
+	@mkdir -p $(ECO2_BUILD)/cases
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  entry = re.search(r"\n    - eco2_status_zero_15_11 .*?;\n", text, re.S).group(0); \
+	  wire = re.search(r"(M2 \( \d+ \d+ \) \( \S+ \S+ \))\n", entry).group(1); \
+	  text = re.sub(r"(\n    - eco2_status_zero_7_5 [^\n]*\n      \+ ROUTED )", r"\g<1>" + wire + "\n      NEW ", text, 1); \
+	  open(sys.argv[2], "w").write(text)' $< $(ECO2_BUILD)/cases/short.def
+	@if $(MAKE) --no-print-directory eco2-check-fix ECO2_CHECK_DEF=$(ECO2_BUILD)/cases/short.def \
+	  > $(ECO2_BUILD)/cases/short.out 2>&1; then \
+	  echo "eco2-check-fix-bad: a copy with a short passed"; exit 1; fi
+	@grep "check_fix:" $(ECO2_BUILD)/cases/short.out
+	@echo "eco2-check-fix-bad: the copy with a short was refused"
+
 # the fixed DEF as the flow's database, then the final report and timing of
 # every mode; the base layers and every other wire are those of release 1.1
 eco2-final: $(ECO2_BUILD)/final.def

@@ -70,8 +70,8 @@ $(TXLS_BUILD)/eco.def: $(TXLS_BUILD)/route.def $(TXLS_STAMPS)/eco.sha256
 $(TXLS_BUILD)/final.def: $(TXLS_BUILD)/eco.def $(TXLS_STAMPS)/final.sha256
 	$(call run_final,$@,$(TXLS_BUILD)/final_timing.txt)
 
-# the ECO's GDS has its own rule (eco/eco.mk)
-ifneq ($(TXLS_VARIANT),eco)
+# the GDS of releases 1.1 and 1.2 have their own rules (eco/eco.mk, eco/eco2.mk)
+ifeq ($(filter eco eco2,$(TXLS_VARIANT)),)
 $(TXLS_RESULTS)/6_final.gds: $(TXLS_BUILD)/final.def
 	$(call run_gds)
 endif
