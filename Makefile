@@ -24,7 +24,7 @@ include tests/faults.mk
 
 # The landing check: the bench of release 1.1 with mutants and coverage, the flow of release 1.0 through
 # routing and its checksum, the ECO of release 1.1 and its equivalence, early constraints and the own checks.
-ci: bench test-model eco-test-model occ-sim occ-sim-bad place early check-floorplan check-floorplan-faults \
+ci: bench test-model eco-test-model eco2-test-model occ-sim occ-sim-bad place early check-floorplan check-floorplan-faults \
   check-flow-bad four-state-bad check-latency-bad check-vt-bad check-clocks-bad eco-release eco-release-bad ci-eco
 
 # checks of the ECO's layout, with the ECO's files
