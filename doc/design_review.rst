@@ -233,6 +233,45 @@ named fault patches are in tests/faults/.
      - clear run (clear during a 100-FLIT replay at x4), fault
        clear_ends_replay
 
+Release 1.2: STATUS write-back
+------------------------------
+
+The change request of release 1.2 lets a value read from STATUS be written
+back. A STATUS write ignores bits 4:0 and 8 and fails only with a bit of 7:5
+or 31:11 set (Interface, Clearing the error bits). The case below was worked
+through the changed interface. The run that covers it is
+``+test=clear,writeback +seed=11`` of the release 1.2 bench
+(eco/bench-1.2.patch), which runs the clear steps of release 1.1 and then
+the write-back steps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - At x16 with SEQ_ERROR set, firmware reads 0x210 and writes it back.
+       It reads again 4 apb_clk cycles later, the lagging snapshot still
+       shows 0x210, and it writes 0x210 again. That second clear erases a
+       sequence error that arrived between the two clears, before any read
+       showed it.
+     - medium
+     - The interface and the integration notes state that a read less than
+       14 apb_clk cycles after a STATUS write can still show a cleared bit
+       as 1, and that a read-modify-write waits 14 apb_clk cycles after its
+       last clear before the read that it acts on.
+     - write-back run, write-back loops at 4 and 14 apb_clk cycles with a
+       sequence error or an ACK error between the two clears or between
+       the second read and its write-back (the outcome must follow the
+       second read's bits, and at 14 that read must show the new error),
+       fault writeback_error_late; reference model unit tests
+       test_stale_read_erases_new_error and
+       test_error_between_read_and_write_survives
+
 Review of release 1.0
 ---------------------
 

@@ -346,3 +346,25 @@ For the chip it changes the following, and nothing else:
   and 29.2 ps of skew at SS and FF, against 321.5 and 28.6 ps in release 1.0
   (tests/check_clocks.py on the ECO layout; the table in Clocks is that of
   release 1.0), within the limits of 380 and 60 ps.
+
+Release 1.2
+-----------
+
+Release 1.2 is a metal-only fix on the layout of release 1.1. For firmware
+it changes the STATUS write rule, and nothing else of the interface.
+
+- A STATUS write ignores ACTIVE_WIDTH (bits 4:0) and REPLAY_ACTIVE (bit 8),
+  so the bring-up sequence that reads STATUS and writes the value back now
+  completes with apb_pslverr = 0 and clears the error bits that the value
+  carries. In release 1.1 that write failed whenever the lanes were active
+  or a replay ran. A write with a bit of 7:5 or 31:11 set still completes
+  with apb_pslverr = 1 and changes nothing (Interface, Clearing the error
+  bits).
+- An error bit that was read as 0 is written back as 0 and is not cleared,
+  so an error that arrives between the read and the write stays set.
+- STATUS lags the flit domain. A read less than 14 apb_clk cycles after a
+  STATUS write can still show a cleared bit as 1, and writing that value
+  back clears the bit again, together with any new error of that bit that
+  arrived after the first clear. A read-modify-write loop must wait 14
+  apb_clk cycles after its last clearing write before the read that it acts
+  on (Interface, Read-modify-write).

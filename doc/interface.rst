@@ -163,15 +163,16 @@ offset name           access reset     fields
 0x08   REPLAY_TIMEOUT RW     4096      [15:0] flit_clk cycles, 16 to 65535
 0x0C   STATUS         RO,    0         [4:0] ACTIVE_WIDTH, [8] REPLAY_ACTIVE,
                       W1C              [9] SEQ_ERROR, [10] ACKNAK_ERROR
-                                       (bits 9 and 10 write-one-to-clear)
+                                       (bits 9 and 10 write-one-to-clear,
+                                       bits 4:0 and 8 ignored by writes)
 ====== ============== ====== ========= =========================================
 
 Unused bits read as 0. A write of a value outside the listed range (the
 whole 32-bit apb_pwdata is compared, so 0x104 is out of range for
-LINK_WIDTH), a write to STATUS with a bit set outside [10:9], and any access
-to another offset complete with apb_pslverr = 1 and change nothing (a read
-then returns 0). Widths above MAX_LANES are out of range, and LINK_WIDTH
-resets to MAX_LANES.
+LINK_WIDTH), a write to STATUS with an unused bit set ([7:5] or [31:11]),
+and any access to another offset complete with apb_pslverr = 1 and change
+nothing (a read then returns 0). Widths above MAX_LANES are out of range,
+and LINK_WIDTH resets to MAX_LANES.
 
 apb_prdata and apb_pslverr come from registers that are loaded in the setup
 phase. They hold their value only in the access phase and are 0 otherwise.
@@ -189,10 +190,16 @@ reset or a clear. STATUS shows the state of the lane and flit domains at most
 Clearing the error bits
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-A write to STATUS whose apb_pwdata has no bit set outside [10:9] completes
-with apb_pslverr = 0 and clears, in the flit domain, SEQ_ERROR if bit 9 is
-set and ACKNAK_ERROR if bit 10 is set. A write of 0 completes without error
-and clears nothing. Reads of STATUS are not affected.
+A write to STATUS ignores the read-only fields ACTIVE_WIDTH [4:0] and
+REPLAY_ACTIVE [8]. When apb_pwdata has no bit set in the unused positions
+[7:5] and [31:11], the write completes with apb_pslverr = 0 and clears, in
+the flit domain, SEQ_ERROR if bit 9 is set and ACKNAK_ERROR if bit 10 is set.
+A value read from STATUS can therefore be written back to clear the errors
+that it shows. A bit written as 0 is not cleared, so an error that arrives
+between the read and the write-back stays set. A write with no error bit set
+completes without error and clears nothing. Reads of STATUS are not
+affected. Release 1.1 gave apb_pslverr = 1 for a STATUS write with any bit
+set outside [10:9], including the read-only fields.
 
 The clear is applied at one flit_clk edge. An error event in the same
 flit_clk cycle leaves the bit set, and an error event after it sets the bit
@@ -205,6 +212,19 @@ Only one clear is in transfer at a time. The bits of a clear written while
 another is in transfer wait and are sent together when that transfer ends,
 so no written bit is lost. Such a clear reads as 0 from 14 apb_clk cycles
 after its access phase.
+
+Read-modify-write
+~~~~~~~~~~~~~~~~~
+
+Because STATUS lags the flit domain, a read whose setup phase ends less than
+14 apb_clk cycles after the access phase of a STATUS write can still show a
+cleared bit as 1. A write-back of such a read clears the bit again, and with
+it any error of that bit that arrived after the first clear landed, before
+any read could show it. Software that clears by read-modify-write must
+therefore wait at least 14 apb_clk cycles after its last clearing write
+before the read that it acts on. That read shows every error that arrived
+at least 8 apb_clk cycles before it, and its write-back clears exactly the
+error bits that it shows.
 
 Configuration outcomes
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -226,16 +246,22 @@ access in the first cycle after apb_rst_n        completes normally
 access in the first cycle after a lane or flit   completes normally, the write reaches the
 reset                                            domain after its resend
 access during apb reset                          waits (apb_pready is 0)
-write STATUS, bits 9 and 10 only                 apb_pslverr 0, each set bit cleared in the
-                                                 flit domain, STATUS reads it as 0 after at
-                                                 most 11 apb_clk cycles
-write STATUS with any other bit set              apb_pslverr 1, nothing changes
+write STATUS, no unused bit set                  apb_pslverr 0, bits 4:0 and 8 ignored, each
+                                                 set bit of 10:9 cleared in the flit domain,
+                                                 STATUS reads it as 0 after at most 11
+                                                 apb_clk cycles
+write STATUS with a bit of 7:5 or 31:11 set      apb_pslverr 1, nothing changes
+write-back of a value read from STATUS           apb_pslverr 0 at every width and during a
+                                                 replay, the error bits read as 1 cleared
+error event between a read and its write-back    bit stays set (written as 0)
+write-back of a read taken less than 14 apb_clk  bit cleared again, with any error of that
+cycles after a clear                             bit that arrived after the first clear
 error event in the flit_clk cycle of a clear     bit stays set
 clear written while a clear is in transfer       bits wait and are sent when the transfer
                                                  ends, STATUS reads them as 0 after at most
                                                  14 apb_clk cycles
 clear during a replay                            bits cleared, the replay runs on
-                                                 (REPLAY_ACTIVE is not writable)
+                                                 (REPLAY_ACTIVE is ignored by writes)
 clear that a flit reset interrupts               dropped, the reset clears both bits, the
                                                  write completes with apb_pslverr 0
 clear that a lane reset interrupts               applied as without the reset

@@ -371,6 +371,16 @@ acknowledge. An error event in that cycle wins over the clear. The transfer
 takes at most 3 apb_clk cycles from the access phase, and the status
 snapshot that shows the cleared bits at most 8 more.
 
+The APB side accepts a STATUS write when apb_pwdata has no bit set in the
+unused positions [7:5] and [31:11], and then loads bits 10:9 into the
+pending mask. ACTIVE_WIDTH [4:0] and REPLAY_ACTIVE [8] are ignored, so a
+value read from STATUS can be written back (release 1.2). Any other STATUS
+write completes with apb_pslverr and loads nothing. One term, the zero test
+over the unused bits, gives both the error response and the load of the
+mask. A read less than 14 apb_clk cycles after a STATUS write can still
+show a cleared bit as 1, so a write-back of such a read clears again. The
+interface specification gives the wait that a read-modify-write needs.
+
 Clocking
 --------
 
@@ -824,3 +834,18 @@ The spare cells are counted in the figures of the layout (logic cells, SLVT
 share, area and power), not in the synthesized count. ``make check-spares``
 holds the final layout to the 50 um reach, the mix, the tie-offs and a share
 of 1 to 2% of the logic cell area.
+
+Release 1.2
+~~~~~~~~~~~
+
+Release 1.2 lets firmware clear the error bits by writing back a value read
+from STATUS, which in release 1.1 failed whenever ACTIVE_WIDTH or
+REPLAY_ACTIVE was set. A STATUS write now ignores those read-only fields,
+and only a bit set in the unused positions makes it fail (Registers and
+configuration crossings, and the interface specification). Reads,
+latencies, the clear handshake and the reset outcomes are those of release
+1.1. In the RTL the change is the zero test over apb_pwdata in the APB
+domain's write check, which now covers bits [7:5] and [31:11] instead of
+every bit but [10:9]. The RTL and test changes are patches applied after
+those of release 1.1 (eco/rtl-1.2.patch, eco/model-1.2.patch and
+eco/bench-1.2.patch, built by ``make eco2-src``).
