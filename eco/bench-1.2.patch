@@ -129,7 +129,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  Checks seen to fail
  -------------------
  
-@@ -485,6 +534,37 @@
+@@ -485,6 +534,46 @@
  the window in the same cycle passes every run (see Not covered), so it has
  no patch here.
  
@@ -164,10 +164,19 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +survives: the second read still showed both bits, so the error had to be
 +erased. On the RTL all six 4-cycle loops of the run read a stale error bit.
 +
++Two patches of release 1.1 do not apply to these sources.
++clear_no_pslverr changes the line of the write check that release 1.2
++replaces, and a write of 0x601 is legal now. clear_sequence_flood_off has
++the old comment of the STATUS write task as its context. The same changes
++made on these sources are caught, every STATUS write accepted by the
++write-back run with ``STATUS write of 00000620 completed with apb_pslverr
++0``, and the stopped sequence errors by the clear run with its expected
++error.
++
  Two checks had to be strengthened before any fault reached them. The lanes
  were checked for idle once, after the first capture request of the resend.
  A transfer that lands needs at least eight more lane_clk cycles before the
-@@ -523,7 +603,11 @@
+@@ -523,7 +612,11 @@
  of the 30 drawn mutants and 18 of the 20 control mutants, and gave 99.3% of
  the lines and 99.1% of the branches. On the RTL of release 1.1, with the
  clear run, ``signoff run signoff/txls_eco.toml --only
