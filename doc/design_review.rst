@@ -239,7 +239,8 @@ Release 1.2: STATUS write-back
 The change request of release 1.2 lets a value read from STATUS be written
 back. A STATUS write ignores bits 4:0 and 8 and fails only with a bit of 7:5
 or 31:11 set (Interface, Clearing the error bits). The case below was worked
-through the changed interface. The run that covers it is
+through the changed interface, and E2 and E3 through the plan of the
+metal-only fix. The run that covers E1 is
 ``+test=clear,writeback +seed=11`` of the release 1.2 bench
 (eco/bench-1.2.patch), which runs the clear steps of release 1.1 and then
 the write-back steps.
@@ -271,6 +272,32 @@ the write-back steps.
        fault writeback_error_late; reference model unit tests
        test_stale_read_erases_new_error and
        test_error_between_read_and_write_survives
+   * - E2
+     - Freeing one spare input changes the cluster's single tie-low net, and
+       the method of release 1.1 unroutes every net whose pins change. The
+       router also moves neighbours and clock trunks, so a rerouted lane_clk
+       or flit_clk trunk moves arrivals against the skew limit, the port
+       register window and the hold margin, and no buffer can be added to
+       mend it.
+     - high
+     - The fix's nets are routed alone with every other net held as fixed
+       wiring, and their wires are added to the patched DEF. A tie net is
+       cut only at the pins that the fix frees. Timing, hold and skew are
+       run again in every mode and corner.
+     - the frozen check of the sign-off of release 1.2 (nets_rerouted 9,
+       the fix's nine nets, and clock_tree unchanged), the whole sign-off
+       of release 1.2, ``make eco2-check-fix-bad``
+   * - E3
+     - If the unchanged layers are listed after routing, the frozen check
+       passes whatever the router did, and on the layers that change it
+       holds nothing net by net, so a moved clock wire on M2 passes.
+     - medium
+     - The masks that may change (M1, V1, M2, V2, M3) were written into the
+       specification at commit 0677792, before the fix was first routed.
+       The frozen check names the nets that differ on a layer, so every
+       layer is frozen and only the fix's nine nets are listed under
+       except, each with its reason.
+     - the frozen check of the sign-off of release 1.2 (signoff/txls_eco2.toml)
 
 Review of release 1.0
 ---------------------
@@ -307,6 +334,42 @@ Review of release 1.0
      - low
      - Releases are named by commit, and no script reads a tag.
      - README, Status
+
+Review of release 1.1
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - finding
+     - severity
+     - fix
+     - covered by
+   * - W1
+     - The project's own runner planted each bench fault and checked its
+       named run, which is the sign-off's own faults check, shown as not
+       applicable in the sign-off of release 1.1.
+     - low
+     - The bench faults of releases 1.1 and 1.2 are [[fault]] entries of
+       the sign-off of release 1.2, written from the patches by
+       tests/fault_entries.py, and the own runner is gone. The sign-off does
+       not read a patch's expected first error.
+     - the faults check of the sign-off of release 1.2, ``make
+       fault-entries-check`` and ``make fault-entries-bad``
+   * - W2
+     - ``make margins`` was not run on release 1.1.
+     - low
+     - It is run on the layout of release 1.2, with the path that limits
+       each class.
+     - runs/margins-2.rst
+   * - W3
+     - The README said that ``make signoff-1.0`` runs the sign-off of
+       release 1.0 on main, but it had never been run.
+     - low
+     - It was run once from a clean clone.
+     - runs/signoff-6.rst
 
 Checked and found to hold
 -------------------------

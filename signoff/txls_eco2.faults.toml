@@ -33,103 +33,103 @@ fails = "bench:run/test=test_mode,seed=10"
 [[fault]]
 name = "clear_any_write"
 build = "patch -s -p1 --fuzz=0 -d build/eco2/src < tests/faults/clear_any_write.patch"
-fails = "bench:run/test=clear,seed=11"
+fails = "bench:run/test=clear,writeback,seed=11"
 
 # first error: STATUS.ACKNAK_ERROR reads 0 11 apb_clk cycles after a clear of 00000200
 [[fault]]
 name = "clear_bit10_ignored"
 build = "patch -s -p1 --fuzz=0 -d build/eco2/src < tests/faults/clear_bit10_ignored.patch"
-fails = "bench:run/test=clear,seed=11"
+fails = "bench:run/test=clear,writeback,seed=11"
 
 # first error: written 0 cycles after a clear of
 [[fault]]
 name = "clear_busy_drops"
 build = "patch -s -p1 --fuzz=0 -d build/eco2/src < tests/faults/clear_busy_drops.patch"
-fails = "bench:run/test=clear,seed=11"
+fails = "bench:run/test=clear,writeback,seed=11"
 
 # first error: a clear stopped a 100-FLIT replay
 [[fault]]
 name = "clear_ends_replay"
 build = "patch -s -p1 --fuzz=0 -d build/eco2/src < tests/faults/clear_ends_replay.patch"
-fails = "bench:run/test=clear,seed=11"
+fails = "bench:run/test=clear,writeback,seed=11"
 
 # first error: 11 apb_clk cycles after STATUS writes with a bit set outside 10:9
 [[fault]]
 name = "clear_error_write_clears"
 build = "patch -s -p1 --fuzz=0 -d build/eco2/src < tests/faults/clear_error_write_clears.patch"
-fails = "bench:run/test=clear,seed=11"
+fails = "bench:run/test=clear,writeback,seed=11"
 
 # first error: STATUS.ACKNAK_ERROR reads 0 after a flit reset
 [[fault]]
 name = "clear_held_until_resend"
 build = "patch -s -p1 --fuzz=0 -d build/eco2/src < tests/faults/clear_held_until_resend.patch"
-fails = "bench:run/test=clear,seed=11"
+fails = "bench:run/test=clear,writeback,seed=11"
 
 # first error: 11 apb_clk cycles after a clear of
 [[fault]]
 name = "clear_launch_late"
 build = "patch -s -p1 --fuzz=0 -d build/eco2/src < tests/faults/clear_launch_late.patch"
-fails = "bench:run/test=clear,seed=11"
+fails = "bench:run/test=clear,writeback,seed=11"
 
 # first error: after an APB reset 3 apb_clk cycles after the access phase of a clear of both
 [[fault]]
 name = "clear_launch_late_two"
 build = "patch -s -p1 --fuzz=0 -d build/eco2/src < tests/faults/clear_launch_late_two.patch"
-fails = "bench:run/test=clear,seed=11"
+fails = "bench:run/test=clear,writeback,seed=11"
 
-# first error: STATUS write of 00000601 completed with apb_pslverr 0
+# first error: STATUS write of 00000620 completed with apb_pslverr 0
 [[fault]]
 name = "clear_no_pslverr"
 build = "patch -s -p1 --fuzz=0 -d build/eco2/src < tests/faults/clear_no_pslverr.patch"
-fails = "bench:run/test=clear,seed=11"
+fails = "bench:run/test=clear,writeback,seed=11"
 
 # first error: before the clear of it could cross
 [[fault]]
 name = "clear_pending_no_reset"
 build = "patch -s -p1 --fuzz=0 -d build/eco2/src < tests/faults/clear_pending_no_reset.patch"
-fails = "bench:run/test=clear,seed=11"
+fails = "bench:run/test=clear,writeback,seed=11"
 
 # first error: after an APB reset
 [[fault]]
 name = "clear_receiver_apb_reset"
 build = "patch -s -p1 --fuzz=0 -d build/eco2/src < tests/faults/clear_receiver_apb_reset.patch"
-fails = "bench:run/test=clear,seed=11"
+fails = "bench:run/test=clear,writeback,seed=11"
 
 # first error: with a lane reset
 [[fault]]
 name = "clear_receiver_lane_reset"
 build = "patch -s -p1 --fuzz=0 -d build/eco2/src < tests/faults/clear_receiver_lane_reset.patch"
-fails = "bench:run/test=clear,seed=11"
+fails = "bench:run/test=clear,writeback,seed=11"
 
 # first error: after an APB reset 0 apb_clk cycles after the access phase of a clear of both
 [[fault]]
 name = "clear_sender_no_reset"
 build = "patch -s -p1 --fuzz=0 -d build/eco2/src < tests/faults/clear_sender_no_reset.patch"
-fails = "bench:run/test=clear,seed=11"
+fails = "bench:run/test=clear,writeback,seed=11"
 
 # first error: STATUS.SEQ_ERROR reads 1 after a flit reset in the access phase of a clear
 [[fault]]
 name = "clear_seq_error_no_reset"
 build = "patch -s -p1 --fuzz=0 -d build/eco2/src < tests/faults/clear_seq_error_no_reset.patch"
-fails = "bench:run/test=clear,seed=11"
+fails = "bench:run/test=clear,writeback,seed=11"
 
 # first error: while sequence errors kept arriving
 [[fault]]
 name = "clear_sequence_flood_off"
 build = "patch -s -p1 --fuzz=0 -d build/eco2/src < tests/faults/clear_sequence_flood_off.patch"
-fails = "bench:run/test=clear,seed=11"
+fails = "bench:run/test=clear,writeback,seed=11"
 
 # first error: STATUS.ACKNAK_ERROR reads 0 after a clear while ACK errors arrive in every flit_clk cycle
 [[fault]]
 name = "clear_status_copy"
 build = "patch -s -p1 --fuzz=0 -d build/eco2/src < tests/faults/clear_status_copy.patch"
-fails = "bench:run/test=clear,seed=11"
+fails = "bench:run/test=clear,writeback,seed=11"
 
 # first error: after the last of three clears in a row
 [[fault]]
 name = "clear_waiting_replaced"
 build = "patch -s -p1 --fuzz=0 -d build/eco2/src < tests/faults/clear_waiting_replaced.patch"
-fails = "bench:run/test=clear,seed=11"
+fails = "bench:run/test=clear,writeback,seed=11"
 
 # first error: lanes left idle at capture request
 [[fault]]
@@ -184,3 +184,45 @@ fails = "bench:run/test=test_mode,seed=10"
 name = "tlp_skid_no_spare"
 build = "patch -s -p1 --fuzz=0 -d build/eco2/src < tests/faults/tlp_skid_no_spare.patch"
 fails = "bench:run/test=test_mode,seed=10"
+
+# first error: STATUS write of 00000e00 completed with apb_pslverr 0
+[[fault]]
+name = "writeback_bit11_ignored"
+build = "patch -s -p1 --fuzz=0 -d build/eco2/src < tests/faults/writeback_bit11_ignored.patch"
+fails = "bench:run/test=clear,writeback,seed=11"
+
+# first error: STATUS write of 80000600 completed with apb_pslverr 0
+[[fault]]
+name = "writeback_bit31_ignored"
+build = "patch -s -p1 --fuzz=0 -d build/eco2/src < tests/faults/writeback_bit31_ignored.patch"
+fails = "bench:run/test=clear,writeback,seed=11"
+
+# first error: STATUS write of 00000610 completed with apb_pslverr 1
+[[fault]]
+name = "writeback_bit4_checked"
+build = "patch -s -p1 --fuzz=0 -d build/eco2/src < tests/faults/writeback_bit4_checked.patch"
+fails = "bench:run/test=clear,writeback,seed=11"
+
+# first error: STATUS write of 00000620 completed with apb_pslverr 0
+[[fault]]
+name = "writeback_bit5_ignored"
+build = "patch -s -p1 --fuzz=0 -d build/eco2/src < tests/faults/writeback_bit5_ignored.patch"
+fails = "bench:run/test=clear,writeback,seed=11"
+
+# first error: STATUS write of 00000700 completed with apb_pslverr 1
+[[fault]]
+name = "writeback_bit8_checked"
+build = "patch -s -p1 --fuzz=0 -d build/eco2/src < tests/faults/writeback_bit8_checked.patch"
+fails = "bench:run/test=clear,writeback,seed=11"
+
+# first error: STATUS.SEQ_ERROR reads 1 14 apb_clk cycles after a write-back of 00000610 read 4 cycles after a write-back of 00000610, with a sequence error between the two clears
+[[fault]]
+name = "writeback_error_late"
+build = "patch -s -p1 --fuzz=0 -d build/eco2/src < tests/faults/writeback_error_late.patch"
+fails = "bench:run/test=clear,writeback,seed=11"
+
+# first error: STATUS write of 00000601 completed with apb_pslverr 1
+[[fault]]
+name = "writeback_width_checked"
+build = "patch -s -p1 --fuzz=0 -d build/eco2/src < tests/faults/writeback_width_checked.patch"
+fails = "bench:run/test=clear,writeback,seed=11"
