@@ -47,7 +47,7 @@ ECO2_ROUTE_TOP = M3
 ECO2_WINDOW_MARGIN = 15
 
 .PHONY: eco2-release eco2-release-bad eco2-reference eco2-fix-check eco2-fix-check-bad eco2-patch eco2-route \
-  eco2-final eco2-gds eco2-equivalence eco2-four-state eco2-picture
+  eco2-final eco2-gds eco2-equivalence eco2-four-state eco2-picture eco2-margins
 
 $(eval $(call input_stamp,eco2_reference,$(ECO2_NETLIST) $(ECO_REFERENCE) eco/netlist_diff.py,))
 $(eval $(call input_stamp,eco2_patch,$(ECO2_RELEASE_DEF) $(ECO2_FIX) eco/spare_fix.py,$(ECO2_LAYERS)))
@@ -195,3 +195,9 @@ eco2-four-state: $(ECO2_NETLIST)
 eco2-equivalence: $(ECO2_BUILD)/final.def
 	$(MAKE) --no-print-directory -o $(ECO2_BUILD)/final.def equivalence TXLS_VARIANT=eco2 TXLS_DESIGN=$(ECO2_DESIGN) TXLS_EQ=$(ECO2_BUILD)/eq \
 	  TXLS_EQ_STAGES=$(ECO2_BUILD)/synth/stages TXLS_LAST_DEF=$(ECO2_BUILD)/final.def
+
+# margin by path class on the fixed layout, with the parasitics and figures of
+# its last sign-off run
+eco2-margins:
+	$(MAKE) --no-print-directory margins MARGINS_DEF=$(ECO2_BUILD)/final.def MARGINS_PARASITICS=build/signoff/txls-eco2/parasitics \
+	  MARGINS_SIGNOFF=build/signoff/txls-eco2/report.json MARGINS_WORK=build/margins-eco2

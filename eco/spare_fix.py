@@ -155,7 +155,6 @@ def place_rect(rect, origin, orient, size, dbu):
 
 
 # DEF wiring
-VIA_LAYERS = {}
 
 
 def via_layers(name, tech_vias):
@@ -343,6 +342,23 @@ def join_entry(name, connections, attributes, wiring_statements):
     return [line + "\n" for line in lines]
 
 
+def rewrite(lines, replaced, insert_at=None, inserted=()):
+    """The lines with the replaced spans swapped in, and more lines ahead of one line."""
+    output = []
+    index = 0
+    while index < len(lines):
+        if index in replaced:
+            last, text = replaced[index]
+            output.extend(text)
+            index = last
+            continue
+        if index == insert_at:
+            output.extend(inserted)
+        output.append(lines[index])
+        index += 1
+    return output
+
+
 def patch_def(args, uses, moves):
     with open(args.def_files[0]) as handle:
         lines = handle.readlines()
@@ -460,20 +476,8 @@ def patch_def(args, uses, moves):
     for net, (first, last) in spans.items():
         name, connections, attributes, _ = entries[net]
         replaced[first] = (last, join_entry(name, connections, attributes, statements[net]))
-    output = []
-    index = 0
-    while index < len(lines):
-        if index in replaced:
-            last, text = replaced[index]
-            output.extend(text)
-            index = last
-            continue
-        if index == nets_end:
-            for net in new_nets:
-                name, connections, attributes, _ = entries[net]
-                output.extend(join_entry(name, connections, attributes, []))
-        output.append(lines[index])
-        index += 1
+    inserted = [line for net in new_nets for line in join_entry(entries[net][0], entries[net][1], entries[net][2], [])]
+    output = rewrite(lines, replaced, nets_end, inserted)
     for index, line in enumerate(output):
         if line.startswith("NETS"):
             count = int(line.split()[1])
@@ -527,16 +531,7 @@ def splice(args):
         statements += [element[3] for element in new]
         added += len(new)
         replaced[first] = (last, join_entry(name, connections, attributes, statements))
-    output = []
-    index = 0
-    while index < len(lines):
-        if index in replaced:
-            last, text = replaced[index]
-            output.extend(text)
-            index = last
-            continue
-        output.append(lines[index])
-        index += 1
+    output = rewrite(lines, replaced)
     with open(args.def_files[1], "w") as handle:
         handle.writelines(output)
     print(f"spare_fix: {added} wiring elements of {len(planned)} nets spliced into {args.def_files[1]}")
