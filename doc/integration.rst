@@ -368,3 +368,30 @@ it changes the STATUS write rule, and nothing else of the interface.
   arrived after the first clear. A read-modify-write loop must wait 14
   apb_clk cycles after its last clearing write before the read that it acts
   on (Interface, Read-modify-write).
+
+For the chip's layout, release 1.2 changes the following, and nothing else:
+
+- Only the masks M1, V1, M2, V2 and M3 change. Every cell and fill cell
+  keeps its master and place, and V3 to V9, M4 to M9 and the pad layer are
+  those of release 1.1. The sign-off's frozen check compares the final DEF
+  with that of release 1.1 on every layer and finds changes only on the
+  fix's nine nets, each listed with its reason in signoff/txls_eco2.toml:
+  cells_added, cells_removed, cells_resized and cells_moved are 0, and
+  nets_rerouted is 9.
+- The fix uses three spare cells of cluster 1: spare_1_nor_4 (NOR2, bits
+  15:11), spare_1_nor_2 (NOR2, bits 7:5) and spare_1_nand_7 (NAND2), which
+  drives pin A3 of eco_087173. Gate eco_087172 keeps its place and inputs
+  and has no load. The other 1,277 of the 1,280 spare cells, tie cells
+  included, are unchanged (106 of them in cluster 1), with their inputs on
+  their cluster's tie net and their outputs open.
+- The new nets are eco2_status_zero_15_11, eco2_status_zero_7_5 and
+  eco2_status_unused_set. The released nets _031997_, net1173, _031952_ and
+  net1198 each gain a branch to a spare input, and spare_1_tie_lo and
+  eco_030917 are cut where pins left them.
+- The views are rebuilt from the fixed layout into build/eco2/handoff/ with
+  the same file names. The clock trees are untouched, so the insertion and
+  skew figures of release 1.1 stand (at most 322.2 ps of insertion, 49.0 ps
+  in the controller, and 29.2 ps of skew at SS and FF, tests/check_clocks.py
+  on the fixed layout). Of the 7,292 port arcs of the SS model, 7,259 agree
+  with the timer within 2 ps and 33 are pessimistic by up to 23.2 ps, as in
+  release 1.1.

@@ -14,8 +14,10 @@ floorplan-1.1.png is the same picture of the ECO layout of release 1.1, with
 the spare cells in black (``make eco-picture``). signoff.csv holds the
 figures of the last whole sign-off run of each configuration, written by its
 ``--record``: the rows named ``txls`` are those of release 1.0 (signoff-3),
-the rows named ``txls-eco`` those of release 1.1. The cells column of the
-release 1.1 rows gives the ECO's changes (the sign-off's frozen figures from
+the rows named ``txls-eco`` those of release 1.1 and ``txls-eco2`` those of
+release 1.2. floorplan-1.2.png is the picture of release 1.2, with the three
+spare cells that its fix uses in red (``make eco2-picture``). The cells
+column of the release 1.1 and 1.2 rows gives the ECO's changes (the sign-off's frozen figures from
 signoff-4 on), and the last column the utilization of the final layout.
 
 .. list-table::
@@ -266,6 +268,39 @@ signoff-4 on), and the last column the utilization of the final layout.
    * - `faults-1 <faults-1.rst>`_
      - 6917f58
      - sign-off faults of release 1.2 alone: 11 of 30 caught, the other 19 name runs that fail without a fault (14.6 min on four cores)
+     - no layout
+     - no layout
+     - no layout
+     - no layout
+     - no layout
+     - no layout
+     - no layout
+     - no layout
+   * - `signoff-6 <signoff-6.rst>`_
+     - 8639397
+     - make signoff-1.0 from a clean clone, SIGNOFF PASS and every own check of release 1.0
+     - +28.8, worst of every clock, mode and corner
+     - (in the lane_clk figure)
+     - (in the lane_clk figure)
+     - +13.7
+     - 0
+     - 0
+     - 70,494 synthesized
+     - 63.3%
+   * - `eco-2 <eco-2.rst>`_
+     - 737ebbc
+     - metal-only fix of release 1.2 in the main build: 3 spare cells, 9 nets, 147 um on M2 and M3
+     - +21.3 / 0 (flow's own extraction)
+     - +14.9 / 0
+     - +433.3 (shift)
+     - +15.1
+     - 0
+     - 0
+     - 0 added, 0 removed, 0 moved, 3 spares used
+     - 63.7%
+   * - `faults-2 <faults-2.rst>`_
+     - 2b21dbc
+     - sign-off faults of release 1.2 alone: 37 of 37 caught (19 min on four cores)
      - no layout
      - no layout
      - no layout

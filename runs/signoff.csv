@@ -29,3 +29,18 @@ txls-eco,setup_slack_ns,0.028818
 txls-eco,synth_cells,70547
 txls-eco,timed_endpoints,107482
 txls-eco,wire_length_um,1.40849e+06
+txls-eco2,bench_cycles,6748
+txls-eco2,bench_flits_per_kcycle,498
+txls-eco2,cell_area_um2,14396.8
+txls-eco2,core_area_um2,46209.8
+txls-eco2,die_area_um2,48358.1
+txls-eco2,excepted_endpoints,6538
+txls-eco2,exceptions,34
+txls-eco2,hold_slack_ns,0.013726
+txls-eco2,max_delays_ns,11.625
+txls-eco2,period_ns,0.625
+txls-eco2,power_mw,306.89
+txls-eco2,setup_slack_ns,0.028818
+txls-eco2,synth_cells,70549
+txls-eco2,timed_endpoints,107482
+txls-eco2,wire_length_um,1.40864e+06
