@@ -309,3 +309,36 @@ signoff-4 on), and the last column the utilization of the final layout.
      - no layout
      - no layout
      - no layout
+   * - `signoff-7 <signoff-7.rst>`_
+     - a88411a
+     - make signoff of release 1.2 from a clean clone, SIGNOFF PASS and every own check
+     - +28.8, worst of every clock, mode and corner
+     - (in the lane_clk figure)
+     - (in the lane_clk figure)
+     - +13.7
+     - 0
+     - 0
+     - 0 added, 0 removed, 0 resized, 0 moved, 9 nets rerouted
+     - 63.7%
+   * - `ci-7 <ci-7.rst>`_
+     - a88411a
+     - landing check of release 1.2 from a clean clone, passed (46 min, beside signoff-7)
+     - +21.3 / 0 (flow's own extraction)
+     - +14.9 / 0
+     - not read
+     - +15.1
+     - 0
+     - 0
+     - 3 spares used
+     - 63.7%
+   * - `margins-2 <margins-2.rst>`_
+     - a88411a
+     - make margins on the signoff-7 layout of release 1.2
+     - +28.8 (scrambler to gearbox)
+     - +37.3 (CRC)
+     - +81.2 (shift)
+     - +13.7
+     - 0
+     - 0
+     - 0 added
+     - 63.7%
