@@ -342,3 +342,14 @@ signoff-4 on), and the last column the utilization of the final layout.
      - 0
      - 0 added
      - 63.7%
+   * - `release-3 <release-3.rst>`_
+     - a88411a
+     - signoff run --release of release 1.2 on the signoff-7 layout, PASS with record
+     - +28.8, worst of every clock, mode and corner
+     - (in the lane_clk figure)
+     - (in the lane_clk figure)
+     - +13.7
+     - 0
+     - 0
+     - 0 added, 0 removed, 0 resized, 0 moved, 9 nets rerouted
+     - 63.7%
