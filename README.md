@@ -157,6 +157,12 @@ Open and not checked:
   layout are the evidence that the fix is clean. Only cluster 1 was tried;
   in its middle the tie net's wires cover most spare inputs
   (runs/eco-2.rst).
+- eco/netlist_diff.py, a script of release 1.1, was changed for release 1.2:
+  a released net whose name has the eco_ prefix of release 1.1 now keeps its
+  driver when a new cell reuses it. Release 1.1 is rebuilt with the changed
+  script, and its final DEF keeps its checksum; `make eco-netpatch-check`,
+  which compares the regenerated patch of 1.1 with eco/txls-1.1.netpatch,
+  runs only in `make signoff-1.1`, which was not run.
 - The sign-off counts a bench fault as caught when the run that its patch
   names goes from pass to fail, and does not read the first error that the
   patch expects. The first errors of all 37 were read by hand once
