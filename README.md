@@ -160,9 +160,10 @@ Open and not checked:
 - eco/netlist_diff.py, a script of release 1.1, was changed for release 1.2:
   a released net whose name has the eco_ prefix of release 1.1 now keeps its
   driver when a new cell reuses it. Release 1.1 is rebuilt with the changed
-  script, and its final DEF keeps its checksum; `make eco-netpatch-check`,
-  which compares the regenerated patch of 1.1 with eco/txls-1.1.netpatch,
-  runs only in `make signoff-1.1`, which was not run.
+  script, and its final DEF keeps its checksum. In the build of the main
+  checkout the patch of 1.1 was regenerated with the changed script, and
+  `make eco-netpatch-check` found it equal to eco/txls-1.1.netpatch; that
+  check is in `make signoff-1.1` and not in CI.
 - The sign-off counts a bench fault as caught when the run that its patch
   names goes from pass to fail, and does not read the first error that the
   patch expects. The first errors of all 37 were read by hand once
