@@ -353,3 +353,14 @@ signoff-4 on), and the last column the utilization of the final layout.
      - 0
      - 0 added, 0 removed, 0 resized, 0 moved, 9 nets rerouted
      - 63.7%
+   * - `ci-8 <ci-8.rst>`_
+     - 3b1938d
+     - landing check from a clean clone, passed (40 min, alone)
+     - +21.3 / 0 (flow's own extraction)
+     - +14.9 / 0
+     - not read
+     - +15.1
+     - 0
+     - 0
+     - 3 spares used
+     - 63.7%

@@ -214,7 +214,8 @@ patched DEF of 1.2, and the project's own checks (floorplan, flow, clock
 trees, threshold mix, latency, scan flush, four-state run, bump feed points,
 spare cells), each with a bad case that must fail. `make ci` passed from a clean
 checkout of commit a88411a in 46 minutes, sharing the machine with the whole
-sign-off signoff-7 (runs/ci-7.rst).
+sign-off signoff-7 (runs/ci-7.rst), and of commit 3b1938d in 40 minutes alone
+(runs/ci-8.rst).
 
 Outside CI, `make model` runs the replay protocol models, and `make signoff`
 builds whatever the build lacks up to the GDS of release 1.2, runs its whole
