@@ -29,12 +29,10 @@ $(eval $(call input_stamp,eco_patch,$(ECO_BUILD)/netlist.patch eco/apply.tcl eco
 $(eval $(call input_stamp,eco_timing,$(ECO_BUILD)/patch.def flow/eco.tcl flow/report_timing.tcl flow/check_route.tcl $(foreach mode,$(TXLS_MODES),$(dir $(TXLS_SDC))$(mode).sdc),$(TXLS_SDC)))
 $(eval $(call input_stamp,eco_final,$(ECO_BUILD)/eco.def flow/final_report.tcl,))
 
-# the changed sources: a copy of the design's files with the patches applied,
-# and a design description whose paths lead into the copy
 eco-src: $(ECO_DESIGN)
 
-# a copy of the design's files with patches applied, and a design description
-# whose paths lead into the copy
+# the changed sources: a copy of the design's files with patches applied, and
+# a design description whose paths lead into the copy
 # $(1): folder of the copy, $(2): patches in order, $(3): design description
 define eco_sources
 rm -rf $(1)

@@ -364,3 +364,25 @@ signoff-4 on), and the last column the utilization of the final layout.
      - 0
      - 3 spares used
      - 63.7%
+   * - `rtl-2 <rtl-2.rst>`_
+     - d44030b
+     - bench, mutants and coverage of release 1.2 on the RTL (SIGNOFF PARTIAL, all five checks passing)
+     - no layout
+     - no layout
+     - no layout
+     - no layout
+     - no layout
+     - no layout
+     - no layout
+     - no layout
+   * - `trial-1 <trial-1.rst>`_
+     - 737ebbc
+     - whole sign-off of release 1.2 with the bench of 1.1, stopped in its faults check; bench and gatesim failed, every layout check passed
+     - slack check passed, no figures printed (stopped)
+     - (in the lane_clk figure)
+     - (in the lane_clk figure)
+     - slack check passed
+     - 0
+     - 0
+     - frozen check passed
+     - not read
