@@ -2,9 +2,11 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := ci
 
 SIGNOFF ?= signoff
-# release 1.2 is the metal-only fix on the layout of release 1.1 (eco/eco2.mk),
-# which is the ECO on the layout of release 1.0 (eco/eco.mk)
-SIGNOFF_CONFIG = signoff/txls_eco2.toml
+# Release 2.0 is built from the project's root. Release 1.2 is the metal-only
+# fix on the layout of release 1.1 (eco/eco2.mk), which is the ECO on the
+# layout of release 1.0 (eco/eco.mk), built from releases/1.0.
+SIGNOFF_CONFIG = signoff/txls_r2.toml
+SIGNOFF_CONFIG_1_2 = signoff/txls_eco2.toml
 SIGNOFF_CONFIG_1_1 = signoff/txls_eco.toml
 SIGNOFF_CONFIG_1_0 = signoff/txls.toml
 SIGNOFF_FLAGS ?=
@@ -20,16 +22,17 @@ include tests/checks.mk
 include eco/eco.mk
 include eco/spares.mk
 include eco/eco2.mk
+include releases/releases.mk
 include tests/faults.mk
 
-.PHONY: ci ci-eco2 eco-early eco2-early bench test-model occ-sim occ-sim-bad early signoff signoff-1.1 signoff-1.0 runs-picture
+.PHONY: ci ci-eco2 eco-early eco2-early bench test-model occ-sim occ-sim-bad early signoff signoff-1.2 signoff-1.1 signoff-1.0 runs-picture
 
 # The landing check: the bench of release 1.2 with mutants and coverage, the flow of release 1.0 through
 # routing and its checksum, the ECO of release 1.1 and its checksum, the fix of release 1.2, its
 # equivalence, early constraints and the own checks.
-ci: bench test-model eco2-test-model occ-sim occ-sim-bad fault-entries-check fault-entries-bad place early check-floorplan \
+ci: bench fold-check fold-check-bad test-model eco2-test-model occ-sim occ-sim-bad fault-entries-check fault-entries-bad place early check-floorplan \
   check-floorplan-faults check-flow-bad four-state-bad check-latency-bad check-vt-bad check-clocks-bad eco-release eco-release-bad \
-  eco2-release eco2-release-bad ci-eco2
+  eco2-release eco2-release-bad ci-eco2 eco2-final-check eco2-final-check-bad
 
 # checks of the fixed layout, with the files of release 1.2
 ECO2_CI_CHECKS = eco2-early eco2-fix-check eco2-fix-check-bad eco2-check-fix-bad eco2-equivalence check-floorplan check-floorplan-spares-bad \
@@ -41,7 +44,7 @@ ci-eco2: eco2-final eco2-reference
 	  $(MAKE) --no-print-directory $$check $(ECO2_CHECK_VARS) || { echo "ci-eco2: $$check failed"; exit 1; }; \
 	done
 
-bench: $(ECO2_DESIGN)
+bench:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/bench
 
 occ-sim:
@@ -64,24 +67,24 @@ eco-early: $(ECO_BUILD)/patch.def
 	$(SIGNOFF) run $(SIGNOFF_CONFIG_1_1) --early $< --out build/signoff/eco-early
 
 eco2-early: $(ECO2_BUILD)/patch.def
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $< --out build/signoff/eco2-early
+	$(SIGNOFF) run $(SIGNOFF_CONFIG_1_2) --early $< --out build/signoff/eco2-early
 
 # The whole sign-off of release 1.2 and the project's own checks, from whatever
 # the build lacks up to the GDS of the fix. The checks of the released layout
 # read the files of release 1.2 through ECO2_CHECK_VARS.
-TXLS_OWN_CHECKS = eco-release eco-release-bad eco2-release eco2-release-bad eco2-fix-check eco2-fix-check-bad eco2-check-fix-bad \
+TXLS_OWN_CHECKS_1_2 = eco-release eco-release-bad eco2-release eco2-release-bad eco2-fix-check eco2-fix-check-bad eco2-check-fix-bad \
   check-floorplan check-floorplan-spares-bad check-flow check-clocks check-vt check-latency scan-shift eco2-four-state \
   check-spares check-spares-bad check-views check-views-bad
-ECO2_CHECK_VARS = TXLS_VARIANT=eco2 TXLS_HANDOFF=$(ECO2_BUILD)/handoff TXLS_HANDOFF_SPEF=$(ECO2_BUILD)/extract/txls.spef \
+ECO2_CHECK_VARS = TXLS_VARIANT=eco2 CHECK_FLOW_CONFIG=$(SIGNOFF_CONFIG_1_2) TXLS_HANDOFF=$(ECO2_BUILD)/handoff TXLS_HANDOFF_SPEF=$(ECO2_BUILD)/extract/txls.spef \
   CHECK_LATENCY_NETLIST=$(ECO2_NETLIST) CHECK_FLOORPLAN_DEF=$(ECO2_BUILD)/final.def CHECK_FLOORPLAN_NETLIST=$(ECO2_NETLIST) \
   CHECK_FLOW_DEF=$(ECO2_BUILD)/final.def CHECK_FLOW_TIMING=$(ECO2_BUILD)/final_timing.txt CHECK_FLOW_BUILD=$(ECO2_BUILD) \
   SPARES_DEF=$(ECO2_BUILD)/final.def SPARES_FIX=$(ECO2_FIX)
 
-signoff: eco2-gds eco2-reference
+signoff-1.2: eco2-gds eco2-reference
 	@status=0; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
-	for check in $(TXLS_OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check $(ECO2_CHECK_VARS) || { echo "signoff: $$check failed"; status=1; }; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG_1_2) $(SIGNOFF_FLAGS) || status=1; \
+	for check in $(TXLS_OWN_CHECKS_1_2); do \
+	  $(MAKE) --no-print-directory $$check $(ECO2_CHECK_VARS) || { echo "signoff-1.2: $$check failed"; status=1; }; \
 	done; \
 	exit $$status
 
@@ -104,7 +107,7 @@ signoff-1.1: eco-gds eco-reference
 TXLS_OWN_CHECKS_1_0 = check-floorplan check-flow check-clocks check-vt check-latency scan-shift four-state \
   check-views check-views-bad
 
-signoff-1.0: gds
+signoff-1.0: gds $(TXLS_BUILD)/design.json
 	@status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG_1_0) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(TXLS_OWN_CHECKS_1_0); do \

@@ -14,6 +14,8 @@
   "rtl/config_receiver.sv",
   "rtl/status_sender.sv",
   "rtl/status_receiver.sv",
+  "rtl/clear_sender.sv",
+  "rtl/clear_receiver.sv",
   "rtl/apb_regs.sv",
   "rtl/skid_buffer.sv",
   "rtl/dword_packer.sv",
@@ -94,7 +96,8 @@
    "+test=flit_reset +seed=7",
    "+test=config +seed=8",
    "+test=wraps +seed=9",
-   "+test=test_mode +seed=10"
+   "+test=test_mode +seed=10",
+   "+test=clear,writeback +seed=11"
   ]
  },
  "spec": "doc/plan.rst",

@@ -11,10 +11,14 @@ ECO_PATCHES = $(wildcard eco/rtl.patch eco/model.patch eco/bench.patch)
 # controllers' own registers stay plain, as in release 1.0.
 ECO_SCAN_EXCLUDE = u_lane_occ.* u_flit_occ.*
 
+# the sources of release 1.0, which the ECOs patch in a copy
+RELEASE_1_0 = releases/1.0
+
 # the final DEF of release 1.0 (commit 333ff18, run signoff-3)
 ECO_RELEASE_SHA256 = 1517d251443c3b8cf8a36c9b246e96519a18a7be087fa00593100d1f8f6648d6
 
-ECO_SOURCES = design.json $(TXLS_RTL) $(wildcard sim/*.sv tb/*.sv model/txls/*.py) tests/test_model.py
+ECO_SOURCES = $(RELEASE_1_0)/design.json $(wildcard $(RELEASE_1_0)/rtl/*.sv sim/*.sv $(RELEASE_1_0)/tb/*.sv $(RELEASE_1_0)/model/txls/*.py) \
+  $(RELEASE_1_0)/tests/test_model.py
 
 .PHONY: eco-reference eco-picture eco-equivalence eco-four-state eco-src eco-synth eco-release eco-release-bad eco-netpatch eco-netpatch-check eco-patch eco-timing \
   eco-final eco-gds eco-test-model
@@ -37,15 +41,12 @@ eco-src: $(ECO_DESIGN)
 define eco_sources
 rm -rf $(1)
 mkdir -p $(1)/tests
-cp -r rtl sim tb model design.json $(1)/
-cp -r tests/test_model.py tests/cases $(1)/tests/
+cp -r $(RELEASE_1_0)/rtl $(RELEASE_1_0)/tb $(RELEASE_1_0)/model $(RELEASE_1_0)/design.json sim $(1)/
+cp -r $(RELEASE_1_0)/tests/test_model.py tests/cases $(1)/tests/
 for patch in $(2); do \
   patch -s -p1 --fuzz=0 --no-backup-if-mismatch -r - -d $(1) < $$patch \
     || { echo "eco-src: $$patch does not apply"; exit 1; }; done
-python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); root = sys.argv[2]; \
-  d["files"] = [root + f for f in d["files"]]; d["bench"]["files"] = [root + f for f in d["bench"]["files"]]; \
-  d["model"] = root + d["model"]; json.dump(d, open(sys.argv[3], "w"), indent=1)' \
-  $(1)/design.json $(1)/ $(3)
+$(call design_paths,$(1)/design.json,$(1)/,$(3))
 endef
 
 $(ECO_DESIGN): $(TXLS_STAMPS)/eco_src.sha256

@@ -201,3 +201,26 @@ eco2-equivalence: $(ECO2_BUILD)/final.def
 eco2-margins:
 	$(MAKE) --no-print-directory margins MARGINS_DEF=$(ECO2_BUILD)/final.def MARGINS_PARASITICS=build/signoff/txls-eco2/parasitics \
 	  MARGINS_SIGNOFF=build/signoff/txls-eco2/report.json MARGINS_WORK=build/margins-eco2
+
+# The final DEF of release 1.2 (commit a88411a, run signoff-7) is the start of
+# the frozen check of release 2.0, so every rebuild must give it again.
+ECO2_FINAL_SHA256 = 648d2280381f450c97020b5b4b7dd380992407dfa085d937c903ca10a7a69ea9
+ECO2_FINAL_DEF ?= $(ECO2_BUILD)/final.def
+
+.PHONY: eco2-final-check eco2-final-check-bad
+
+eco2-final-check: $(ECO2_FINAL_DEF)
+	@sum=$$(sha256sum < $< | cut -d' ' -f1); \
+	if [ "$$sum" != "$(ECO2_FINAL_SHA256)" ]; then \
+	  echo "eco2-final-check: FAIL, $< has SHA-256 $$sum, release 1.2 has $(ECO2_FINAL_SHA256)"; exit 1; fi
+	@echo "eco2-final-check: $< is the released layout of release 1.2 (SHA-256 $(ECO2_FINAL_SHA256))"
+
+# a copy with one character changed must be refused
+eco2-final-check-bad: $(ECO2_BUILD)/final.def
+	@mkdir -p $(ECO2_BUILD)/cases
+	sed '0,/^DIEAREA/s/^DIEAREA ( 0 0 )/DIEAREA ( 0 1 )/' $< > $(ECO2_BUILD)/cases/final_changed.def
+	@if $(MAKE) --no-print-directory eco2-final-check ECO2_FINAL_DEF=$(ECO2_BUILD)/cases/final_changed.def \
+	  > $(ECO2_BUILD)/cases/final_changed.out 2>&1; then \
+	  echo "eco2-final-check-bad: a changed DEF passed"; exit 1; fi
+	@grep FAIL $(ECO2_BUILD)/cases/final_changed.out
+	@echo "eco2-final-check-bad: the changed DEF was refused"

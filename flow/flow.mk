@@ -1,11 +1,16 @@
 TXLS_BUILD ?= build/txls
-TXLS_DESIGN ?= design.json
+
+# Release 1.0 is built from its own folder through a description whose paths
+# lead into it. A build of the project's root sets TXLS_SOURCE = . and
+# TXLS_DESIGN = design.json.
+TXLS_SOURCE ?= releases/1.0
+TXLS_DESIGN ?= $(TXLS_BUILD)/design.json
 TXLS_SDC ?= constraints/func.sdc
 TXLS_MODES = func shift capture
 TXLS_NETLIST = $(TXLS_BUILD)/synth/txls.v
 TXLS_STAMPS = $(TXLS_BUILD)/stamps
 
-TXLS_RTL = $(if $(wildcard $(TXLS_DESIGN)),$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TXLS_DESIGN)))
+TXLS_RTL = $(addprefix $(TXLS_SOURCE)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TXLS_SOURCE)/design.json))
 TXLS_SDC_FILES = $(TXLS_SDC) $(wildcard $(dir $(TXLS_SDC))*.tcl)
 TXLS_FLOW_TCL = flow/dont_use.tcl flow/floorplan.tcl flow/pins.tcl flow/scan_swap.tcl flow/pdn.tcl
 
@@ -40,6 +45,19 @@ $(eval $(call input_stamp,cts,flow/config.mk flow/cts.tcl flow/post_cts.tcl flow
 $(eval $(call input_stamp,route,flow/config.mk flow/route.tcl flow/check_route.tcl flow/report_timing.tcl tools/tools.mk,$(TXLS_SDC)))
 $(eval $(call input_stamp,eco,flow/config.mk flow/eco.tcl $(TXLS_SDC_FILES) $(foreach mode,$(TXLS_MODES),$(dir $(TXLS_SDC))$(mode).sdc) tools/tools.mk,$(TXLS_SDC)))
 $(eval $(call input_stamp,final,flow/config.mk flow/final_report.tcl tools/tools.mk,$(TXLS_SDC)))
+
+# $(1): description in the source folder, $(2): folder, $(3): description to write
+define design_paths
+python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); root = sys.argv[2]; \
+  d["files"] = [root + f for f in d["files"]]; d["bench"]["files"] = [root + f for f in d["bench"]["files"]]; \
+  d["model"] = root + d["model"]; json.dump(d, open(sys.argv[3], "w"), indent=1)' $(1) $(2) $(3)
+endef
+
+$(TXLS_BUILD)/design.json: $(TXLS_SOURCE)/design.json
+	@mkdir -p $(@D)
+	$(call design_paths,$<,$(TXLS_SOURCE)/,$@)
+
+$(TXLS_STAMPS)/synth.sha256: $(if $(filter $(TXLS_BUILD)/design.json,$(TXLS_DESIGN)),$(TXLS_BUILD)/design.json)
 
 # the floorplan's stamp hashes the netlist, which must exist first
 $(TXLS_STAMPS)/floorplan.sha256: $(TXLS_NETLIST)

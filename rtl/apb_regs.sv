@@ -26,7 +26,9 @@ module apb_regs #(
   output logic [15:0] replay_timeout,
   input  logic        replay_active,
   input  logic        seq_error,
-  input  logic        acknak_error
+  input  logic        acknak_error,
+  output logic        seq_error_clear,
+  output logic        acknak_error_clear
 );
 
   localparam logic [7:0] LINK_WIDTH_OFFSET = 8'h00;
@@ -48,6 +50,7 @@ module apb_regs #(
   logic        width_in_range;
   logic        skp_in_range;
   logic        timeout_in_range;
+  logic        clear_only;
   logic        write_allowed;
   logic        offset_known;
   logic        slave_error;
@@ -76,6 +79,12 @@ module apb_regs #(
   logic        flit_status_load;
   logic [2:0]  flit_status_data;
 
+  logic [1:0]  clear_bits;
+  logic        clear_request;
+  logic        clear_acknowledge;
+  logic        clear_load;
+  logic [1:0]  clear_data;
+
   // access decode
   // a transfer held through reset is decoded at the edge that raises pready
   assign access = apb_psel && (!apb_penable || !apb_pready);
@@ -84,6 +93,10 @@ module apb_regs #(
                            apb_pwdata == 32'd8 || apb_pwdata == 32'd16) && apb_pwdata <= 32'(MAX_LANES);
   assign skp_in_range = apb_pwdata >= 32'd16 && apb_pwdata <= 32'd4095;
   assign timeout_in_range = apb_pwdata >= 32'd16 && apb_pwdata <= 32'd65535;
+  // The read-only fields ACTIVE_WIDTH [4:0] and REPLAY_ACTIVE [8] are ignored, so
+  // that a value read from STATUS can be written back; the unused bits [7:5]
+  // and [31:11] must be 0.
+  assign clear_only = (apb_pwdata & 32'hFFFF_F8E0) == '0;
 
   always_comb begin
     offset_known = 1'b1;
@@ -103,6 +116,7 @@ module apb_regs #(
         read_value[15:0] = replay_timeout_reg;
       end
       STATUS_OFFSET: begin
+        write_allowed = clear_only;
         read_value[4:0] = status_active_width;
         read_value[10:8] = status_flit;
       end
@@ -116,6 +130,7 @@ module apb_regs #(
   assign write_accepted = access && apb_pwrite && !slave_error;
   assign lane_update = write_accepted && (apb_paddr == LINK_WIDTH_OFFSET || apb_paddr == SKP_INTERVAL_OFFSET);
   assign flit_update = write_accepted && apb_paddr == REPLAY_TIMEOUT_OFFSET;
+  assign clear_bits = (write_accepted && apb_paddr == STATUS_OFFSET) ? apb_pwdata[10:9] : 2'b00;
 
   // response and registers
   always_ff @(posedge apb_gclk) begin
@@ -212,6 +227,30 @@ module apb_regs #(
       replay_timeout <= flit_data;
     end
   end
+
+  // error clears to the flit domain
+  clear_sender #(
+    .WIDTH (2)
+  ) u_clear_sender (
+    .clk         (apb_gclk),
+    .rst         (apb_rst),
+    .clear       (clear_bits),
+    .acknowledge (clear_acknowledge),
+    .request     (clear_request),
+    .data        (clear_data)
+  );
+
+  clear_receiver u_clear_receiver (
+    .clk         (flit_gclk),
+    .rst         (flit_rst),
+    .apb_rst     (apb_rst_in_flit),
+    .request     (clear_request),
+    .acknowledge (clear_acknowledge),
+    .load        (clear_load)
+  );
+
+  assign seq_error_clear = clear_load && clear_data[0];
+  assign acknak_error_clear = clear_load && clear_data[1];
 
   // status from the lane and flit domains
   status_sender #(

@@ -16,7 +16,8 @@ module flit_assembler (
   output logic          out_half,
   output logic          out_sequenced,
   output logic [1023:0] out_data,
-  output logic          seq_error
+  output logic          seq_error,
+  input  logic          seq_error_clear
 );
 
   logic          beat_valid;
@@ -112,6 +113,8 @@ module flit_assembler (
       next_seq <= next_seq_after;
       if (emit_second && !unsequenced && dlp_data[9:0] != next_seq) begin
         seq_error <= 1'b1;
+      end else if (seq_error_clear) begin
+        seq_error <= 1'b0;
       end
       flit_dlp_full <= window_count == 10'd128;
     end

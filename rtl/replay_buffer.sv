@@ -17,7 +17,8 @@ module replay_buffer (
   output logic [1023:0] fifo_wr_data,
   input  logic [5:0]    fifo_free_flits,
   output logic          replay_active,
-  output logic          acknak_error
+  output logic          acknak_error,
+  input  logic          acknak_error_clear
 );
 
   logic          new_ready;
@@ -54,7 +55,8 @@ module replay_buffer (
     .fifo_wr_half    (fifo_wr_half),
     .acked_seq       (acked_seq),
     .replay_active   (replay_active),
-    .acknak_error    (acknak_error)
+    .acknak_error       (acknak_error),
+    .acknak_error_clear (acknak_error_clear)
   );
 
   // the pipeline moves when its last half is taken or there is none

@@ -20,7 +20,8 @@ module replay_control (
   output logic        fifo_wr_half,
   output logic [9:0]  acked_seq,
   output logic        replay_active,
-  output logic        acknak_error
+  output logic        acknak_error,
+  input  logic        acknak_error_clear
 );
 
   logic        ack_pending;
@@ -123,6 +124,8 @@ module replay_control (
       end
       if (ack_pending && !in_window) begin
         acknak_error <= 1'b1;
+      end else if (acknak_error_clear) begin
+        acknak_error <= 1'b0;
       end
 
       if (progress || replay_start || !outstanding) begin

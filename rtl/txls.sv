@@ -55,6 +55,8 @@ module txls #(
   logic          replay_active;
   logic          seq_error;
   logic          acknak_error;
+  logic          seq_error_clear;
+  logic          acknak_error_clear;
 
   logic [9:0]    acked_seq;
   logic          pipe_enable;
@@ -188,8 +190,10 @@ module txls #(
     .apb_rst_in_flit  (apb_rst_in_flit),
     .replay_timeout   (replay_timeout),
     .replay_active    (replay_active),
-    .seq_error        (seq_error),
-    .acknak_error     (acknak_error)
+    .seq_error          (seq_error),
+    .acknak_error       (acknak_error),
+    .seq_error_clear    (seq_error_clear),
+    .acknak_error_clear (acknak_error_clear)
   );
 
   // flit side
@@ -210,8 +214,9 @@ module txls #(
     .out_valid      (assembled_valid),
     .out_half       (assembled_half),
     .out_sequenced  (assembled_sequenced),
-    .out_data       (assembled_data),
-    .seq_error      (seq_error)
+    .out_data        (assembled_data),
+    .seq_error       (seq_error),
+    .seq_error_clear (seq_error_clear)
   );
 
   crc64_gen u_crc (
@@ -265,8 +270,9 @@ module txls #(
     .fifo_wr_half    (fifo_wr_half),
     .fifo_wr_data    (fifo_wr_data),
     .fifo_free_flits (fifo_free_flits),
-    .replay_active   (replay_active),
-    .acknak_error    (acknak_error)
+    .replay_active      (replay_active),
+    .acknak_error       (acknak_error),
+    .acknak_error_clear (acknak_error_clear)
   );
 
   // crossing to the lanes

@@ -1,5 +1,5 @@
 include = ["signoff/txls.limits.toml", "signoff/txls.bumps.toml", "signoff/txls.common.toml"]
-design = "design.json"
+design = "build/txls/design.json"
 patience = 2
 
 # release 1.0

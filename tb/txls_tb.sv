@@ -9,6 +9,13 @@ module txls_tb;
   localparam logic [7:0] SkpInterval = 8'h04;
   localparam logic [7:0] ReplayTimeout = 8'h08;
   localparam logic [7:0] Status = 8'h0C;
+  localparam logic [31:0] SeqError = 32'h200;
+  localparam logic [31:0] AcknakError = 32'h400;
+  localparam logic [31:0] ErrorBits = SeqError | AcknakError;
+  localparam logic [31:0] ReplayActive = 32'h100;
+  localparam logic [31:0] UnusedBits = 32'hFFFF_F8E0;
+  localparam int Widths [5] = '{1, 2, 4, 8, 16};
+  localparam int ReadOnlyBits [6] = '{0, 1, 2, 3, 4, 8};
 
   real lane_period = 0.625;
   real flit_period = 1.0;
@@ -285,6 +292,7 @@ module txls_tb;
       LinkWidth: return value inside {1, 2, 4, 8, 16};
       SkpInterval: return value >= 16 && value <= 4095;
       ReplayTimeout: return value >= 16 && value <= 65535;
+      Status: return (value & UnusedBits) == 0;
       default: return 0;
     endcase
   endfunction
@@ -312,8 +320,8 @@ module txls_tb;
     if (value !== expected) board.fail($sformatf("register %h reads %0d, expected %0d", address, value, expected));
   endtask
 
-  task automatic read_status(output logic [31:0] value);
-    apb_read(Status, value);
+  task automatic read_status(output logic [31:0] value, input bit at_once = 0);
+    apb_read(Status, value, at_once);
     if (value[31:11] != 0 || value[7:5] != 0) board.fail($sformatf("STATUS unused bits set: %h", value));
   endtask
 
@@ -1176,6 +1184,8 @@ module txls_tb;
     apb_write(ReplayTimeout, 15);
     apb_write(ReplayTimeout, 65536);
     apb_write(Status, 1);
+    apb_write(Status, ErrorBits | 32'h100);
+    apb_write(Status, ErrorBits);
     apb_write(8'h10, 5);
     apb_write(8'h01, 5);
     check_register(LinkWidth, 16);
@@ -1211,6 +1221,503 @@ module txls_tb;
       board.fail($sformatf("%0d NAKs, %0d duplicates and %0d replays without any error",
                            board.naks_sent, board.duplicates, board.replay_starts));
     check_status(8, 0);
+  endtask
+
+  // STATUS clear
+
+  // error events in every flit_clk cycle (an ACK outside the window) or on every sequenced transfer (a wrong number)
+  bit acknak_flood = 0;
+  bit sequence_flood = 0;
+
+  always @(negedge flit_clk) begin
+    if (board != null && acknak_flood)
+      while (board.manual.size() < 2) manual_raw(0, 10'(board.seq_of(board.acked + 300)));
+    if (board != null && sequence_flood && board.sequence_offset == 0) board.sequence_offset = 3;
+  end
+
+  // a STATUS write completes with apb_pslverr exactly when it sets an unused bit (7:5 or 31:11)
+  task automatic clear_write(logic [31:0] bits, bit at_once = 0);
+    logic [31:0] read_data;
+    logic error;
+    apb_access(1, Status, bits, read_data, error, at_once);
+    if (error !== ((bits & UnusedBits) != 0))
+      board.fail($sformatf("STATUS write of %h completed with apb_pslverr %b", bits, error));
+  endtask
+
+  // Called at the falling apb_clk edge where a write returned, so that the read's setup phase ends
+  // the given number of apb_clk cycles after the write's access phase.
+  task automatic read_status_after(int cycles, output logic [31:0] value);
+    repeat (cycles - 1) @(negedge apb_clk);
+    read_status(value, 1);
+  endtask
+
+  task automatic check_errors(logic [31:0] value, bit seq_error, bit acknak_error, string when);
+    if (value[9] !== seq_error) board.fail($sformatf("STATUS.SEQ_ERROR reads %b %s", value[9], when));
+    if (value[10] !== acknak_error) board.fail($sformatf("STATUS.ACKNAK_ERROR reads %b %s", value[10], when));
+  endtask
+
+  function automatic string when_reset(int k);
+    return k < 0 ? "in the access phase of a clear" : $sformatf("%0d apb_clk cycles after the access phase of a clear", k);
+  endfunction
+
+  task automatic acknak_error_event();
+    board.ack_mode = AckManual;
+    manual_raw(0, 10'(board.seq_of(board.acked + 300)));
+    wait_manual_sent();
+    board.ack_mode = AckAuto;
+  endtask
+
+  // both sticky errors set and seen in STATUS
+  task automatic make_errors();
+    board.sequence_offset = 3;
+    traffic(0, 0, 0);
+    run_made(board.made + 3);
+    settle();
+    acknak_error_event();
+    check_status(board.lane_width, 0);
+  endtask
+
+  task automatic wait_status_after_apb_reset();
+    while (apb_pready !== 1) @(negedge apb_clk);
+    repeat (8) @(negedge apb_clk);
+  endtask
+
+  task automatic test_clear();
+    logic [31:0] value;
+    int last;
+    int baseline;
+    bit seen;
+
+    traffic(10, 5, 5);
+    run_flits(60);
+    settle();
+
+    // nothing set
+    clear_write(0);
+    clear_write(ErrorBits);
+    check_status(16, 0);
+
+    // each bit alone and both, read at the bound of 11 apb_clk cycles, after a write of 0 that clears nothing
+    for (int i = 0; i < 6; i++) begin
+      logic [31:0] bits = i % 3 == 0 ? SeqError : i % 3 == 1 ? AcknakError : ErrorBits;
+      make_errors();
+      clear_write(0);
+      read_status_after(11, value);
+      check_errors(value, 1, 1, "11 apb_clk cycles after a STATUS write of 0");
+      clear_write(bits);
+      read_status_after(11, value);
+      check_errors(value, !bits[9], !bits[10], $sformatf("11 apb_clk cycles after a clear of %h", bits));
+      board.errors_cleared(bits);
+      read_status(value);
+      check_errors(value, !bits[9], !bits[10], $sformatf("on the second read after a clear of %h", bits));
+    end
+
+    // any unused bit gives apb_pslverr and clears nothing
+    make_errors();
+    for (int index = 0; index < 32; index++)
+      if (UnusedBits[index]) clear_write((32'h1 << index) | ErrorBits, 1);
+    clear_write('1, 1);
+    read_status_after(11, value);
+    check_errors(value, 1, 1, "11 apb_clk cycles after STATUS writes with a bit set outside 10:9");
+    if (value[4:0] != 16 || value[8] != 0) board.fail($sformatf("STATUS reads %h after writes with apb_pslverr", value));
+
+    // a clear written while another is in transfer, read at the bound of 14 apb_clk cycles
+    for (int gap = 0; gap < 8; gap++) begin
+      logic [31:0] first = gap % 2 == 0 ? SeqError : AcknakError;
+      make_errors();
+      clear_write(first);
+      repeat (gap) @(negedge apb_clk);
+      clear_write(first ^ ErrorBits, 1);
+      read_status_after(14, value);
+      check_errors(value, 0, 0, $sformatf("14 apb_clk cycles after a clear of %h written %0d cycles after a clear of %h",
+                                          first ^ ErrorBits, gap, first));
+      board.errors_cleared(ErrorBits);
+    end
+
+    // three in a row, so that two wait together
+    make_errors();
+    clear_write(SeqError);
+    clear_write(AcknakError, 1);
+    clear_write(SeqError, 1);
+    read_status_after(14, value);
+    check_errors(value, 0, 0, "14 apb_clk cycles after the last of three clears in a row");
+    board.errors_cleared(ErrorBits);
+
+    // an ACK outside the window in every flit_clk cycle, so that the bit never clears in the flit domain
+    board.ack_mode = AckManual;
+    acknak_flood = 1;
+    repeat (10) @(negedge apb_clk);
+    read_status(value);
+    check_errors(value, 0, 1, "while ACK errors arrive in every flit_clk cycle");
+    for (int trial = 0; trial < 40; trial++) begin
+      repeat (board.range(0, 3)) @(negedge apb_clk);
+      clear_write(trial % 2 == 0 ? ErrorBits : AcknakError);
+      for (int poll = 0; poll < 6; poll++) begin
+        read_status(value, 1);
+        if (value[10] !== 1) board.fail("STATUS.ACKNAK_ERROR reads 0 after a clear while ACK errors arrive in every flit_clk cycle");
+      end
+    end
+    acknak_flood = 0;
+    wait_manual_sent();
+    board.ack_mode = AckAuto;
+    clear_write(ErrorBits);
+    read_status_after(11, value);
+    check_errors(value, 0, 0, "11 apb_clk cycles after a clear once the ACK errors stopped");
+    board.errors_cleared(ErrorBits);
+
+    // a wrong number on every sequenced transfer, so that the bit is set again after each clear
+    sequence_flood = 1;
+    traffic(0, 0, 0);
+    run_flits(20);
+    for (int trial = 0; trial < 6; trial++) begin
+      clear_write(SeqError);
+      read_status_after(13, value);
+      if (value[9] !== 1)
+        board.fail("STATUS.SEQ_ERROR reads 0 13 apb_clk cycles after a clear while sequence errors kept arriving");
+    end
+    sequence_flood = 0;
+    board.sequence_offset = 0;
+    settle();
+    clear_write(SeqError);
+    read_status_after(11, value);
+    check_errors(value, 0, 0, "11 apb_clk cycles after a clear once the sequence errors stopped");
+    board.errors_cleared(SeqError);
+
+    // a flit reset from the access phase of a clear to 3 cycles after it: the clear is dropped and the reset clears both bits
+    for (int k = -1; k < 4; k++) begin
+      make_errors();
+      fork
+        clear_write(ErrorBits);
+        begin
+          @(negedge apb_clk);
+          repeat (k + 2) @(posedge apb_clk);
+          random_delay(9);
+          flit_reset(64ns);
+        end
+      join
+      board.ack_mode = AckManual;
+      manual_raw(0, 10'(board.seq_of(board.acked + 300)));
+      wait_manual_sent();
+      board.ack_mode = AckAuto;
+      repeat (20) @(negedge apb_clk);
+      read_status(value);
+      check_errors(value, 0, 1, $sformatf("after a flit reset %s, with an ACK error after the reset", when_reset(k)));
+      clear_write(AcknakError, 1);
+      read_status_after(11, value);
+      check_errors(value, 0, 0, "11 apb_clk cycles after the first clear that follows a flit reset");
+      board.errors_cleared(AcknakError);
+    end
+
+    // a lane reset from the access phase of a clear to 2 cycles after it: the clear is applied as without it
+    for (int k = -1; k < 3; k++) begin
+      make_errors();
+      fork
+        begin
+          clear_write(ErrorBits);
+          read_status_after(11, value);
+        end
+        begin
+          @(negedge apb_clk);
+          repeat (k + 2) @(posedge apb_clk);
+          random_delay(9);
+          lane_reset(32ns);
+        end
+      join
+      check_errors(value, 0, 0, $sformatf("11 apb_clk cycles after a clear with a lane reset %s", when_reset(k)));
+      board.errors_cleared(ErrorBits);
+      wait_active();
+    end
+
+    // no clear comes from an APB reset itself
+    make_errors();
+    apb_reset(40ns);
+    wait_status_after_apb_reset();
+    read_status(value);
+    check_errors(value, 1, 1, "after an APB reset with no clear written");
+
+    // An APB reset in each of six cycles after a clear. At 0.2 ns after the access phase no request can have
+    // crossed its synchronizer, so the clear is dropped, and from 3 cycles on the flit domain has seen it.
+    for (int k = 0; k < 6; k++) begin
+      make_errors();
+      fork
+        clear_write(ErrorBits);
+        begin
+          @(negedge apb_clk);
+          repeat (k + 2) @(posedge apb_clk);
+          if (k == 0 || k == 3) begin
+            #(0.2ns);
+          end else begin
+            #(1ns);
+            random_delay(8);
+          end
+          apb_reset(40ns);
+        end
+      join
+      wait_status_after_apb_reset();
+      read_status(value);
+      if (value[9] !== value[10] || (k == 0 && value[9] !== 1) || (k >= 3 && value[9] !== 0))
+        board.fail($sformatf("STATUS.ACKNAK_ERROR and SEQ_ERROR read %b%b after an APB reset %s of both",
+                             value[10], value[9], when_reset(k)));
+      if (value[9] === 0) board.errors_cleared(ErrorBits);
+      acknak_error_event();
+      clear_write(ErrorBits);
+      read_status_after(11, value);
+      check_errors(value, 0, 0, "11 apb_clk cycles after the first clear that follows an APB reset");
+      board.errors_cleared(ErrorBits);
+    end
+
+    // a clear written behind another, with an APB reset just after its access phase, before its request can cross
+    make_errors();
+    clear_write(SeqError);
+    fork
+      clear_write(AcknakError, 1);
+      begin
+        repeat (2) @(posedge apb_clk);
+        #(0.2ns);
+        apb_reset(40ns);
+      end
+    join
+    wait_status_after_apb_reset();
+    read_status(value);
+    if (value[10] !== 1)
+      board.fail("STATUS.ACKNAK_ERROR reads 0 after an APB reset that came before the clear of it could cross");
+    if (value[9] === 0) board.errors_cleared(SeqError);
+
+    // a clear in the first access after a flit reset, while the configuration resend is under way
+    apb_write(ReplayTimeout, 300);
+    flit_reset(64ns);
+    board.ack_mode = AckManual;
+    manual_raw(0, 10'(board.seq_of(board.acked + 300)));
+    clear_write(AcknakError);
+    read_status_after(11, value);
+    check_errors(value, 0, 0, "11 apb_clk cycles after a clear written in the first access after a flit reset");
+    board.errors_cleared(AcknakError);
+    board.ack_mode = AckAuto;
+    measure_timeout(300);
+
+    // a clear during a 100-FLIT replay at x4: the replay runs on and REPLAY_ACTIVE is not writable
+    set_width(4);
+    make_errors();
+    board.ack_mode = AckManual;
+    last = board.made + 99;
+    board.sequenced_limit = last + 1;
+    traffic(0, 0, 0);
+    wait_received(last);
+    board.traffic_on = 0;
+    board.sequenced_limit = -1;
+    baseline = board.duplicates;
+    manual(1, board.acked);
+    wait_manual_sent();
+    seen = 0;
+    for (int poll = 0; poll < 20 && !seen; poll++) begin
+      read_status(value);
+      seen = value[8];
+    end
+    if (!seen) board.fail("STATUS.REPLAY_ACTIVE never read 1 during a 100-FLIT replay at x4");
+    clear_write(ErrorBits | 32'h100, 1);
+    clear_write(ErrorBits, 1);
+    read_status_after(11, value);
+    check_errors(value, 0, 0, "11 apb_clk cycles after a clear during a replay");
+    board.errors_cleared(ErrorBits);
+    for (int i = 0; i < 3000 && board.duplicates < baseline + 100; i++) flit_cycles(1);
+    if (value[8] !== 1 || board.duplicates < baseline + 100)
+      board.fail($sformatf("a clear stopped a 100-FLIT replay: REPLAY_ACTIVE %b 11 apb_clk cycles after it, %0d FLITs replayed",
+                           value[8], board.duplicates - baseline));
+    manual(0, last);
+    wait_manual_sent();
+    settle();
+    check_status(4, 0);
+  endtask
+
+  // STATUS write-back
+
+  // one FLIT with a wrong sequence number, from a TLP area that already waits in the block
+  task automatic sequence_error_event();
+    int made_then = board.made;
+    board.sequence_offset = 3;
+    board.drain = 1;
+    for (int i = 0; i < 20 && board.made == made_then; i++) @(negedge flit_clk);
+    board.drain = 0;
+    if (board.made == made_then) board.fail("the FLIT with a wrong sequence number was not taken within 20 flit_clk cycles");
+  endtask
+
+  task automatic stage_area();
+    board.lone_beat = 1;
+    for (int i = 0; i < 100 && board.areas_done <= board.sequenced_taken; i++) @(negedge flit_clk);
+    if (board.areas_done <= board.sequenced_taken) board.fail("the lone TLP beat was not taken");
+  endtask
+
+  function automatic string loop_event(bit acknak, bit after_read);
+    string kind = "a sequence error";
+    string place = "between the two clears";
+    if (acknak) kind = "an ACK error";
+    if (after_read) place = "between the read and the write";
+    return {kind, " ", place};
+  endfunction
+
+  // Firmware reads STATUS, writes the value back, reads again after the given spacing and writes that back. An
+  // error event (a wrong sequence number, or an ACK outside the window) is made after the first clear has
+  // landed and before the second write, or, with after_read set, between the second read and its write-back.
+  task automatic write_back_loop(int spacing, bit acknak, bit after_read, output logic [31:0] second);
+    logic [31:0] first;
+    logic [31:0] value;
+    logic [31:0] event_bit = acknak ? AcknakError : SeqError;
+    string when;
+
+    make_errors();
+    if (!acknak) stage_area();
+    read_status(first);
+    if (first !== (32'(board.lane_width) | ErrorBits))
+      board.fail($sformatf("STATUS reads %h with both errors set at x%0d", first, board.lane_width));
+    clear_write(first, 1);
+    fork
+      begin
+        read_status_after(spacing, second);
+        if (after_read) begin
+          if (acknak) begin
+            board.ack_mode = AckManual;
+            manual_raw(0, 10'(board.seq_of(board.acked + 300)));
+          end else begin
+            sequence_error_event();
+          end
+        end
+        clear_write(second, 1);
+      end
+      if (!after_read) begin
+        repeat (3) @(posedge apb_clk);
+        #(1ns);
+        if (acknak) begin
+          board.ack_mode = AckManual;
+          manual_raw(0, 10'(board.seq_of(board.acked + 300)));
+        end else begin
+          sequence_error_event();
+        end
+      end
+    join
+    if (acknak) wait_manual_sent();
+    when = $sformatf("14 apb_clk cycles after a write-back of %h read %0d cycles after a write-back of %h, with %s",
+                     second, spacing, first, loop_event(acknak, after_read));
+    read_status_after(14, value);
+    check_errors(value, event_bit[9] && !second[9], event_bit[10] && !second[10], when);
+    if (value[4:0] != board.lane_width || value[8] !== 0) board.fail($sformatf("STATUS reads %h %s", value, when));
+    board.errors_cleared(ErrorBits & ~(event_bit & ~second));
+    board.ack_mode = AckAuto;
+    settle();
+    check_status(board.lane_width, 0);
+  endtask
+
+  task automatic test_writeback();
+    logic [31:0] value;
+    logic [31:0] second;
+    int last;
+    int baseline;
+    int stale;
+    bit seen;
+
+    // the value read at each width written back, then with bit 10 masked and bit 9 kept
+    foreach (Widths[i]) begin
+      set_width(Widths[i]);
+      make_errors();
+      read_status(value);
+      if (value !== (32'(Widths[i]) | ErrorBits))
+        board.fail($sformatf("STATUS reads %h with both errors set at x%0d", value, Widths[i]));
+      clear_write(value, 1);
+      read_status_after(11, value);
+      check_errors(value, 0, 0, $sformatf("11 apb_clk cycles after a write-back at x%0d", Widths[i]));
+      if (value[4:0] != Widths[i]) board.fail($sformatf("STATUS.ACTIVE_WIDTH reads %0d after a write-back at x%0d", value[4:0], Widths[i]));
+      board.errors_cleared(ErrorBits);
+      make_errors();
+      read_status(value);
+      clear_write(value & ~AcknakError, 1);
+      read_status_after(11, value);
+      check_errors(value, 0, 1, $sformatf("11 apb_clk cycles after a write-back of SEQ_ERROR alone at x%0d", Widths[i]));
+      clear_write(value, 1);
+      read_status_after(11, value);
+      check_errors(value, 0, 0, $sformatf("11 apb_clk cycles after a write-back of ACKNAK_ERROR alone at x%0d", Widths[i]));
+      board.errors_cleared(ErrorBits);
+    end
+
+    // each unused bit on a value read back gives apb_pslverr and clears nothing
+    make_errors();
+    read_status(value);
+    for (int index = 0; index < 32; index++)
+      if (UnusedBits[index]) clear_write(value | (32'h1 << index), 1);
+    clear_write(value | 32'hE0, 1);
+    clear_write(value | 32'hFFFF_F800, 1);
+    clear_write('1, 1);
+    read_status_after(11, value);
+    check_errors(value, 1, 1, "11 apb_clk cycles after write-backs with an unused bit set");
+    if (value[4:0] != board.lane_width || value[8] !== 0)
+      board.fail($sformatf("STATUS reads %h after write-backs with an unused bit set", value));
+
+    // each read-only bit with bit 9, then with bit 10
+    foreach (ReadOnlyBits[i]) begin
+      logic [31:0] bits = 32'h1 << ReadOnlyBits[i];
+      if (i > 0) make_errors();
+      clear_write(bits | SeqError);
+      read_status_after(11, value);
+      check_errors(value, 0, 1, $sformatf("11 apb_clk cycles after a clear of %h", bits | SeqError));
+      clear_write(bits | AcknakError, 1);
+      read_status_after(11, value);
+      check_errors(value, 0, 0, $sformatf("11 apb_clk cycles after a clear of %h", bits | AcknakError));
+      board.errors_cleared(ErrorBits);
+    end
+    make_errors();
+    clear_write(32'h11F | ErrorBits);
+    read_status_after(11, value);
+    check_errors(value, 0, 0, "11 apb_clk cycles after a clear of 0000071f");
+    board.errors_cleared(ErrorBits);
+
+    // The write-back loop of the design review at 4 and 14 apb_clk cycles. At 4 the second read may still show
+    // the cleared bits, and its write-back then erases the new error, so the outcome follows that read's bits.
+    stale = 0;
+    for (int trial = 0; trial < 6; trial++) begin
+      write_back_loop(4, trial % 3 == 2, 0, second);
+      if (second & ErrorBits) stale++;
+    end
+    $display("%t %0d of 6 reads 4 apb_clk cycles after a write-back still showed an error bit", $realtime, stale);
+
+    // at 14 the read shows the new error and nothing else, and an error after that read survives its write-back
+    for (int trial = 0; trial < 6; trial++) begin
+      write_back_loop(14, trial % 3 == 2, trial % 2, second);
+      if (second[10:9] !== (trial % 2 ? 2'b00 : trial % 3 == 2 ? 2'b10 : 2'b01))
+        board.fail($sformatf("STATUS reads %h 14 apb_clk cycles after a write-back, with %s", second,
+                             loop_event(trial % 3 == 2, trial % 2)));
+    end
+
+    // a write-back during a 100-FLIT replay at x4 carries REPLAY_ACTIVE and the width, and the replay runs on
+    set_width(4);
+    make_errors();
+    board.ack_mode = AckManual;
+    last = board.made + 99;
+    board.sequenced_limit = last + 1;
+    traffic(0, 0, 0);
+    wait_received(last);
+    board.traffic_on = 0;
+    board.sequenced_limit = -1;
+    baseline = board.duplicates;
+    manual(1, board.acked);
+    wait_manual_sent();
+    seen = 0;
+    for (int poll = 0; poll < 20 && !seen; poll++) begin
+      read_status(value);
+      seen = value[8];
+    end
+    if (value !== (4 | ReplayActive | ErrorBits)) board.fail($sformatf("STATUS reads %h during a 100-FLIT replay at x4", value));
+    clear_write(value | 32'h8000_0000, 1);
+    clear_write(value, 1);
+    read_status_after(11, value);
+    check_errors(value, 0, 0, "11 apb_clk cycles after a write-back during a replay");
+    board.errors_cleared(ErrorBits);
+    for (int i = 0; i < 3000 && board.duplicates < baseline + 100; i++) flit_cycles(1);
+    if (value[8] !== 1 || board.duplicates < baseline + 100)
+      board.fail($sformatf("a write-back stopped a 100-FLIT replay: REPLAY_ACTIVE %b 11 apb_clk cycles after it, %0d FLITs replayed",
+                           value[8], board.duplicates - baseline));
+    manual(0, last);
+    wait_manual_sent();
+    settle();
+    set_width(16);
+    check_status(16, 0);
   endtask
 
   // test session helpers
@@ -1538,7 +2045,9 @@ module txls_tb;
     flit_rst_n = 0;
     apb_rst_n = 0;
     #(30ns);
-    scan_pulses(4);
+    scan_pulses(1);
+    if (!chains_moved && apb_pready !== 0) board.fail("apb_pready is not 0 after the first scan_clk edge of an APB reset in shift mode");
+    scan_pulses(3);
     shift_watch = 0;
     if (off_edge_changes != 0) board.fail($sformatf("%0d output changes between scan_clk edges in shift mode", off_edge_changes));
 
@@ -1546,20 +2055,26 @@ module txls_tb;
     if (chains_moved) begin
       $display("%t shift mode seen at the scan chain outputs", $realtime);
     end else begin
-      if (flit_tlp_ready !== 0 || flit_dlp_ready !== 0) board.fail("ready outputs are not 0 after scan_clk edges of a flit reset in shift mode");
-      if (apb_pready !== 0) board.fail("apb_pready is not 0 after scan_clk edges of an APB reset in shift mode");
       if (lane_tx_idle !== '1 || lane_tx_data !== '0) board.fail("lanes not idle and zero after scan_clk edges of a lane reset in shift mode");
     end
 
-    // the scan_clk edges reset the flit registers, so the window is empty when the flit reset ends between edges
+    // the scan_clk edges reset the flit registers, so the window and the input are empty when the flit reset ends between edges
     flit_rst_n = 1;
     board.flit_reset_release();
     #(20ns);
     if (!chains_moved && flit_dlp_full !== 0)
       board.fail("flit_dlp_full is 1 after a flit reset with scan_clk edges in shift mode");
+    if (!chains_moved && flit_tlp_ready !== 1)
+      board.fail("flit_tlp_ready is 0 after a flit reset with scan_clk edges in shift mode");
+    if (!chains_moved && flit_dlp_ready !== 1)
+      board.fail("flit_dlp_ready is 0 after a flit reset with scan_clk edges in shift mode");
+
+    // the ready outputs fall with the port reset, without a clock edge
     board.flit_reset_assert();
     flit_rst_n = 0;
     #(10ns);
+    if (flit_tlp_ready !== 0) board.fail("flit_tlp_ready is not 0 in a flit reset in shift mode before any scan_clk edge");
+    if (flit_dlp_ready !== 0) board.fail("flit_dlp_ready is not 0 in a flit reset in shift mode before any scan_clk edge");
 
     // a last capture request, then functional mode with the resets still asserted
     scan_en = 0;
@@ -1610,6 +2125,8 @@ module txls_tb;
     apb_phase = apb_period * (board.random32() % 1000) / 1000.0;
     if (test != "workload") begin
       drift = board.range(-300, 300) * 1.0e-6;
+      // the clear run sweeps the phase between flit_clk and apb_clk as fast as the tolerance allows
+      if (test == "clear" || test == "clear,writeback") drift = drift < 0 ? -300.0e-6 : 300.0e-6;
       flit_period = flit_period * (1.0 + drift);
       apb_period = apb_period * (1.0 - drift);
     end
@@ -1617,6 +2134,8 @@ module txls_tb;
       "workload": limit = 12us;
       "widths": limit = 30us;
       "fifo": limit = 30us;
+      "clear": limit = 60us;
+      "clear,writeback": limit = 150us;
       default: limit = 25us;
     endcase
     $display("%t %s: seed %0d, lane_clk %0.4f ns, flit_clk %0.6f ns, apb_clk %0.5f ns",
@@ -1668,6 +2187,11 @@ module txls_tb;
       "config": test_config();
       "wraps": test_wraps();
       "test_mode": test_test_mode();
+      "clear": test_clear();
+      "clear,writeback": begin
+        test_clear();
+        test_writeback();
+      end
       default: board.fail($sformatf("unknown test %s", test));
     endcase
 

@@ -406,6 +406,12 @@ package txls_tb_pkg;
       if (events.size() > 64) void'(events.pop_front());
     endfunction
 
+    // a clear seen to land, with no error event after it
+    function void errors_cleared(logic [31:0] bits);
+      if (bits[9]) expect_seq_error = 0;
+      if (bits[10]) expect_acknak_error = 0;
+    endfunction
+
     function void register_written(int address, int value, realtime t);
       case (address)
         'h00: begin

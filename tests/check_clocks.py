@@ -130,7 +130,7 @@ def measure(sessions):
 def main():
     parser = argparse.ArgumentParser(description="Holds the clock trees to the insertion, split, skew and port register limits.")
     parser.add_argument("reports", nargs="+", help="reports of the timer sessions, one per mode and corner")
-    parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--pending", default="tb/pending")
     args = parser.parse_args()
 
     try:

@@ -371,7 +371,7 @@ def main():
     parser.add_argument("--log", required=True, nargs="+")
     parser.add_argument("--config", default="signoff/txls.toml")
     parser.add_argument("--messages", required=True)
-    parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--pending", default="tb/pending")
     parser.add_argument("--power", default="VDD")
     parser.add_argument("--ground", default="VSS")
     args = parser.parse_args()

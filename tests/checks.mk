@@ -22,7 +22,7 @@ check-clocks: $(TXLS_BUILD)/final.def
 	    TXLS_REPORT=$$report PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	    $(TXLS_TIMER) tests/check_clocks.tcl > $$report.log 2>&1 || { echo "$$mode $$corner:"; tail -3 $$report.log; }; \
 	done; done
-	python3 tests/check_clocks.py $(CHECK_CLOCKS_REPORTS) --pending signoff/pending
+	python3 tests/check_clocks.py $(CHECK_CLOCKS_REPORTS) --pending tb/pending
 
 # The case passes as it stands, with its one listed miss. A copy with a flit skew of 71.3 ps must fail
 # for that skew, and a copy without a skew line must fail as unreadable.
@@ -78,7 +78,7 @@ check-latency-bad: $(CHECK_LATENCY_NETLIST)
 
 # four-state simulation
 four-state: $(TXLS_NETLIST)
-	tests/four_state.sh
+	tests/four_state.sh --design-root $(TXLS_SOURCE)
 	tests/four_state.sh --netlist $(TXLS_NETLIST)
 
 # A copy of the RTL whose lane idle flags keep their value through reset must fail. The flag is also

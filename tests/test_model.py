@@ -6,7 +6,7 @@ import unittest
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent.parent / "model"))
 
 import gen_cases  # noqa: E402
-from txls import crc, fec, flit, lane_order, lane_side, striping  # noqa: E402
+from txls import crc, fec, flit, lane_order, lane_side, status, striping  # noqa: E402
 from txls.gearbox import Gearbox  # noqa: E402
 from txls.packer import Assembler, Packer  # noqa: E402
 from txls.replay import Half, ReplayBuffer  # noqa: E402
@@ -494,6 +494,166 @@ class Collisions(unittest.TestCase):
         self.assertFalse(outcome.ack_valid)
         self.assertFalse(self.buffer.acknak_error)
         self.assertEqual(self.buffer.acked, 1023)
+
+
+class StatusClearing(unittest.TestCase):
+    def setUp(self):
+        self.model = status.StatusClear()
+        self.model.flit_cycle(status.ERROR_BITS)
+
+    def clear(self, value, events=0):
+        self.assertFalse(self.model.write(value))
+        self.model.flit_cycle(events, arrives=True)
+        self.model.acknowledge()
+        return self.model.read()
+
+    def test_write_rules(self):
+        for value in (0, status.SEQ_ERROR, status.ACKNAK_ERROR, status.ERROR_BITS):
+            self.assertFalse(status.write_error(value))
+        for bit in range(32):
+            if bit not in (0, 1, 2, 3, 4, 8, 9, 10):
+                self.assertTrue(status.write_error((1 << bit) | status.ERROR_BITS))
+        self.assertTrue(status.write_error(0xFFFFFFFF))
+
+    def test_each_bit_alone(self):
+        self.assertEqual(self.clear(status.SEQ_ERROR), status.ACKNAK_ERROR)
+        self.assertEqual(self.clear(status.ACKNAK_ERROR), 0)
+
+    def test_write_of_zero_clears_nothing(self):
+        self.assertFalse(self.model.write(0))
+        self.assertFalse(self.model.sender.in_transfer())
+        self.assertEqual(self.model.flit_cycle(arrives=True), status.ERROR_BITS)
+
+    def test_error_write_changes_nothing(self):
+        self.assertTrue(self.model.write(status.ERROR_BITS | 0x20))
+        self.assertFalse(self.model.sender.in_transfer())
+        self.assertEqual(self.model.flit_cycle(arrives=True), status.ERROR_BITS)
+
+    def test_reads_do_not_clear(self):
+        for _ in range(3):
+            self.assertEqual(self.model.read(), status.ERROR_BITS)
+
+    def test_set_wins(self):
+        self.assertEqual(self.clear(status.ERROR_BITS, events=status.ACKNAK_ERROR), status.ACKNAK_ERROR)
+
+    def test_event_after_clear_sets_again(self):
+        self.assertEqual(self.clear(status.ERROR_BITS), 0)
+        self.assertEqual(self.model.flit_cycle(status.SEQ_ERROR), status.SEQ_ERROR)
+
+    def test_clears_in_transfer_wait_and_merge(self):
+        self.model.write(status.SEQ_ERROR)
+        self.model.write(status.ACKNAK_ERROR)
+        self.model.write(status.SEQ_ERROR)
+        self.assertEqual(self.model.flit_cycle(arrives=True), status.ACKNAK_ERROR)
+        self.model.flit_cycle(status.SEQ_ERROR)
+        self.model.acknowledge()
+        self.assertEqual(self.model.flit_cycle(arrives=True), 0)
+        self.model.acknowledge()
+        self.assertFalse(self.model.sender.in_transfer())
+
+    def test_flit_reset_drops_clear(self):
+        self.model.write(status.ERROR_BITS)
+        self.model.flit_reset()
+        self.assertEqual(self.model.read(), 0)
+        self.model.flit_cycle(status.ACKNAK_ERROR)
+        self.assertEqual(self.model.flit_cycle(arrives=True), status.ACKNAK_ERROR)
+        self.model.acknowledge()
+        self.assertEqual(self.clear(status.ACKNAK_ERROR), 0)
+
+    def test_lane_reset_keeps_clear(self):
+        self.model.write(status.ERROR_BITS)
+        self.model.lane_reset()
+        self.assertEqual(self.model.flit_cycle(arrives=True), 0)
+
+    def test_apb_reset_after_request_seen(self):
+        self.model.write(status.ERROR_BITS)
+        self.model.flit_cycle(arrives=True)
+        self.model.apb_reset()
+        self.assertEqual(self.model.read(), 0)
+        self.assertFalse(self.model.sender.in_transfer())
+
+    def test_apb_reset_before_request_seen(self):
+        self.model.write(status.SEQ_ERROR)
+        self.model.write(status.ACKNAK_ERROR)
+        self.model.apb_reset()
+        self.assertEqual(self.model.flit_cycle(arrives=True), status.ERROR_BITS)
+
+    def test_apb_reset_drops_waiting_bits(self):
+        self.model.write(status.SEQ_ERROR)
+        self.model.write(status.ACKNAK_ERROR)
+        self.model.flit_cycle(arrives=True)
+        self.model.apb_reset()
+        self.assertEqual(self.model.flit_cycle(arrives=True), status.ACKNAK_ERROR)
+
+
+class StatusWriteBack(unittest.TestCase):
+    def setUp(self):
+        self.model = status.StatusClear()
+        self.model.flit_cycle(status.ERROR_BITS)
+        self.model.publish()
+
+    # a write of no error bit starts no transfer
+    def write_back(self, value):
+        self.assertFalse(self.model.write(value))
+        if self.model.sender.in_transfer():
+            self.model.flit_cycle(arrives=True)
+            self.model.acknowledge()
+
+    def test_read_only_fields_ignored(self):
+        for width in (0, 1, 2, 4, 8, 16):
+            for replay_active in (False, True):
+                for errors in (0, status.SEQ_ERROR, status.ACKNAK_ERROR, status.ERROR_BITS):
+                    self.assertFalse(status.write_error(status.word(width, replay_active, errors)))
+        for bit in (0, 1, 2, 3, 4, 8):
+            self.assertFalse(status.write_error((1 << bit) | status.ERROR_BITS))
+        self.assertFalse(status.write_error(0x7FF & ~0xE0))
+
+    def test_unused_fields_checked(self):
+        self.assertEqual(status.UNUSED_BITS, 0xFFFFF8E0)
+        for bit in (5, 6, 7, 11, 12, 20, 31):
+            value = (1 << bit) | status.word(16, True, status.ERROR_BITS)
+            self.assertTrue(self.model.write(value))
+            self.assertFalse(self.model.sender.in_transfer())
+        self.assertEqual(self.model.flit_cycle(arrives=True), status.ERROR_BITS)
+
+    def test_write_back_at_each_width(self):
+        for width in (1, 2, 4, 8, 16):
+            self.model.flit_cycle(status.ERROR_BITS)
+            self.write_back(status.word(width, False, status.ERROR_BITS))
+            self.assertEqual(self.model.read(), 0)
+
+    def test_write_back_during_replay(self):
+        self.write_back(status.word(4, True, status.ACKNAK_ERROR))
+        self.assertEqual(self.model.read(), status.SEQ_ERROR)
+
+    def test_bit_read_as_zero_is_kept(self):
+        self.model.flit_cycle(status.SEQ_ERROR)
+        self.write_back(status.word(16, False, 0))
+        self.assertEqual(self.model.read(), status.ERROR_BITS)
+
+    def test_error_between_read_and_write_survives(self):
+        self.write_back(self.model.snapshot() | 16)
+        self.model.publish()
+        read = self.model.snapshot() | 16
+        self.model.flit_cycle(status.SEQ_ERROR)
+        self.write_back(read)
+        self.assertEqual(self.model.read(), status.SEQ_ERROR)
+
+    def test_stale_read_erases_new_error(self):
+        self.write_back(self.model.snapshot() | 16)
+        stale = self.model.snapshot() | 16
+        self.model.flit_cycle(status.SEQ_ERROR)
+        self.write_back(stale)
+        self.model.publish()
+        self.assertEqual(self.model.snapshot(), 0)
+
+    def test_fresh_read_shows_new_error(self):
+        self.write_back(self.model.snapshot() | 16)
+        self.model.flit_cycle(status.SEQ_ERROR)
+        self.model.publish()
+        self.assertEqual(self.model.snapshot(), status.SEQ_ERROR)
+        self.write_back(self.model.snapshot() | 16)
+        self.assertEqual(self.model.read(), 0)
 
 
 class Vectors(unittest.TestCase):

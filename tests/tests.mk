@@ -1,4 +1,5 @@
-CHECK_FLOW = python3 tests/check_flow.py --config $(SIGNOFF_CONFIG) --messages tools/flow_messages.toml --lef $(TXLS_LEFS)
+CHECK_FLOW_CONFIG ?= $(SIGNOFF_CONFIG)
+CHECK_FLOW = python3 tests/check_flow.py --config $(CHECK_FLOW_CONFIG) --messages tools/flow_messages.toml --lef $(TXLS_LEFS)
 CHECK_FLOW_CASE = tests/cases/check_flow
 
 .PHONY: check-flow check-flow-bad
@@ -8,7 +9,7 @@ CHECK_FLOW_TIMING ?= $(TXLS_BUILD)/final_timing.txt
 CHECK_FLOW_BUILD ?= $(TXLS_BUILD)
 
 check-flow: $(TXLS_BUILD)/final.def
-	$(CHECK_FLOW) --stage route --def $(CHECK_FLOW_DEF) --timing $(CHECK_FLOW_TIMING) --pending signoff/pending \
+	$(CHECK_FLOW) --stage route --def $(CHECK_FLOW_DEF) --timing $(CHECK_FLOW_TIMING) --pending tb/pending \
 	  --log $(CHECK_FLOW_BUILD)/synth/synth.log $(CHECK_FLOW_BUILD)/*.log $(TXLS_ORFS_WORK)/logs/asap7/txls/$(TXLS_VARIANT)/*.log
 
 # The case passes as it stands. With an unlisted setup miss the script must fail, and for that reason.

@@ -1,0 +1,24 @@
+module clock_mux (
+  input  logic clk_func,
+  input  logic clk_test,
+  input  logic select_test,
+  output logic clk
+);
+
+  logic select_func;
+
+  // kit cells keep synthesis from restructuring the clock path
+  INVx1_ASAP7_75t_R u_select_inverter (
+    .A (select_test),
+    .Y (select_func)
+  );
+
+  AO22x2_ASAP7_75t_R u_cell (
+    .A1 (clk_func),
+    .A2 (select_func),
+    .B1 (clk_test),
+    .B2 (select_test),
+    .Y  (clk)
+  );
+
+endmodule

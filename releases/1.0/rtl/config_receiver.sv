@@ -1,0 +1,34 @@
+module config_receiver (
+  input  logic clk,
+  input  logic rst,
+  input  logic apb_rst,
+  input  logic request,
+  output logic acknowledge,
+  output logic load,
+  output logic resend_request
+);
+
+  logic request_seen;
+
+  synchronizer u_sync (
+    .clk (clk),
+    .d   (request),
+    .q   (request_seen)
+  );
+
+  // the acknowledge always follows the request, and a transfer seen during either reset is dropped
+  assign load = (request_seen != acknowledge) && !rst && !apb_rst;
+
+  always_ff @(posedge clk) begin
+    acknowledge <= request_seen;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      resend_request <= 1'b1;
+    end else if (load) begin
+      resend_request <= 1'b0;
+    end
+  end
+
+endmodule
