@@ -42,19 +42,22 @@ signoff/txls_eco2.toml in SIGNOFF PASS with the lock compared, and passed every
 own check (runs/signoff-7.rst). `signoff run signoff/txls_eco2.toml
 --release` then passed (SIGNOFF PASS, 31 checks including record) on that layout (runs/release-3.rst). The 1.2
 figures below come from signoff-7. The final DEF of release 1.2 has SHA-256
-648d2280..., the same in every clean build of this session, for a later fix to
-start from. The commits after a88411a change documents, run records and
+648d2280..., which every clean build since has given again, and `make
+eco2-final-check` holds a rebuild to it, because the frozen check of release 2.0
+starts from that DEF. The commits after a88411a change documents, run records and
 runs/signoff.csv, and refactor eco/spare_fix.py, after which `make eco2-final`
 rebuilt the same DEFs.
 
 **Release 1.1** is the layout that commit 74699f1 builds (runs/signoff-5.rst,
 runs/release-2.rst), and **release 1.0** the one that commit 333ff18 builds
-(runs/release-1.rst). No script depends on a tag. On main, `make
-eco-release` rebuilds release 1.0 from the committed rtl/ and flow and checks
+(runs/release-1.rst). No script depends on a tag. The sources of release 1.0 (RTL, testbench,
+model and its tests, design description) stand unchanged in releases/1.0/, and
+the ECOs of 1.1 and 1.2 are patches applied to a copy of them. On main, `make
+eco-release` rebuilds release 1.0 from releases/1.0/ and the flow and checks
 that its final DEF has the SHA-256 that signoff-3 recorded (1517d251...), and
 `make eco2-release` rebuilds release 1.1 on it and checks the SHA-256 of its
 final DEF (3f024fa1...), which a clean rebuild of 74699f1 gave; every clean
-build of this session gave both. `make signoff-1.0` runs the sign-off of
+build since has given both. `make signoff-1.0` runs the sign-off of
 release 1.0 and its own checks on the rebuilt layout, and a fresh clone of
 8639397 passed it (SIGNOFF PASS, runs/signoff-6.rst). `make signoff-1.1` does
 the same for release 1.1 and was not run after release 1.1. The figures of
@@ -107,7 +110,7 @@ eco/rtl.patch and eco/rtl-1.2.patch on the RTL of release 1.0.
 | scan | 32 chains, none crossing a domain | 32 chains (apb 1, flit 18, lane 13) traced in one domain each, every bit flushed | 32 chains, the 11 new registers in chains of their domain, every bit flushed; 44 spare flops off the chains | 32 chains as in 1.1, every bit flushed; 44 spare flops off the chains | tests/check_floorplan.py, tests/scan_shift.sh |
 | four-state reset | no unknown control output after reset | none, on RTL and on the netlist | none, on RTL and on the netlist | none, on RTL and on the netlist | tests/four_state.sh |
 
-The pending list ([signoff/pending](signoff/pending)) is empty. The size
+The pending list ([tb/pending](tb/pending)) is empty. The size
 setting of the sign-off limits (164,000 cells) is a ceiling at twice the
 planned size of about 82,000 cells, against which the synthesized count is
 reported. The sign-off adds the specification's macro power (12 and 3 mW) to
@@ -247,9 +250,10 @@ which also says which tool runs each step.
 
 | folder | content |
 |---|---|
-| rtl/ | SystemVerilog RTL, one module per file |
-| tb/ | top-level self-checking testbench |
+| rtl/ | SystemVerilog RTL of release 2.0, one module per file |
+| tb/ | top-level self-checking testbench of release 1.2, locked, and the pending list |
 | model/ | Python reference model and the generator of tests/cases |
+| releases/1.0/ | the RTL, testbench, model, model tests and design description of release 1.0 |
 | formal/ | Murphi models of the replay protocol |
 | sim/ | simulation models of the macros and wrapped kit cells |
 | constraints/ | func, shift and capture constraints |
@@ -257,6 +261,6 @@ which also says which tool runs each step.
 | eco/ | releases 1.1 and 1.2: RTL, model and bench patches, the netlist difference and its committed patch, the ECO and spare-cell scripts, the fix of 1.2 and its routing scripts |
 | tools/ | everything that names the four tools |
 | tests/ | project checks and their cases |
-| signoff/ | sign-off configuration, locked limits, pending list |
+| signoff/ | sign-off configurations and locked limits |
 | runs/ | run table, run records, sign-off figures and the layout pictures |
 | doc/ | specification, interface, design review, integration notes |
