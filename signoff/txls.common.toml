@@ -1,4 +1,4 @@
-# modes, macros, crossings, scan and power of both releases
+# modes, macros, crossings and scan of every release
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
@@ -114,14 +114,5 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops after the floorplan and stitched into the chains after global placement"
-
-[power]
-mode = "func"
-# the sustained x16 part of the workload run, from the first full SKP interval
-workload = "test=workload"
-from_ns = 2000
-to_ns = 6500
-# the targets hold at SS, where the locked macro power draws the most current
-corner = "SS"
 
 # the feed points of the bump array are generated into signoff/txls.bumps.toml (make bumps)

@@ -1,4 +1,4 @@
-include = ["signoff/txls.limits.toml", "signoff/txls.bumps.toml", "signoff/txls.common.toml"]
+include = ["signoff/txls.limits.toml", "signoff/txls.bumps.toml", "signoff/txls.common.toml", "signoff/txls.power.toml"]
 design = "build/txls/design.json"
 patience = 2
 

@@ -1,4 +1,4 @@
-include = ["signoff/txls.limits.toml", "signoff/txls.bumps.toml", "signoff/txls.common.toml", "signoff/txls_eco2.faults.toml"]
+include = ["signoff/txls.limits.toml", "signoff/txls.bumps.toml", "signoff/txls.common.toml", "signoff/txls.power.toml", "signoff/txls_eco2.faults.toml"]
 name = "txls-eco2"
 design = "build/eco2/design.json"
 patience = 2

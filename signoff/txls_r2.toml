@@ -1,4 +1,4 @@
-include = ["signoff/txls.limits.toml", "signoff/txls.bumps.toml", "signoff/txls.common.toml"]
+include = ["signoff/txls.limits.toml", "signoff/txls.bumps.toml", "signoff/txls.common.toml", "signoff/txls.power.toml"]
 name = "txls-r2"
 design = "design.json"
 patience = 2
