@@ -386,3 +386,14 @@ signoff-4 on), and the last column the utilization of the final layout.
      - 0
      - frozen check passed
      - not read
+   * - `power-1 <power-1.rst>`_
+     - f31ee4e
+     - power of release 1.2 by group and type, no new layout: 306.89 mW at x16 (84.07 mW in the cells), 255.53 at x8, 246.37 at x4, 245.86 with the FLIT input stalled
+     - not timed
+     - not timed
+     - not timed
+     - not timed
+     - no new layout
+     - no new layout
+     - no change
+     - 63.7%
