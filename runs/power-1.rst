@@ -54,11 +54,10 @@ missing (150.37 against 246.37 mW on the x4 run).
 The macros draw 222.82 mW and the cells 84.07 mW. The specification's
 breakdown, from an earlier layout, gave 222.9 and 84.6 mW. The macros' clock
 pins draw 122.66 mW, the figure that the specification derives (Power and
-drop) from 2.69 pJ a cycle
-on every clock pin. Register data counts each register's internal power
-outside its clock pin and the switching of the net that it drives. The
-switching of the clock nets is counted with the clock buffers that drive
-them.
+drop) from 2.69 pJ a cycle on every clock pin. Register data counts each
+register's internal power outside its clock pin and the switching of the net
+that it drives. The switching of the clock nets is counted with the clock
+buffers that drive them.
 
 Other windows
 -------------
