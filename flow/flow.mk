@@ -10,7 +10,10 @@ TXLS_MODES = func shift capture
 TXLS_NETLIST = $(TXLS_BUILD)/synth/txls.v
 TXLS_STAMPS = $(TXLS_BUILD)/stamps
 
-TXLS_RTL = $(addprefix $(TXLS_SOURCE)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TXLS_SOURCE)/design.json))
+# the RTL files of the description that synthesis reads, or of the source
+# folder's own while that description is still to be written
+TXLS_RTL = $(shell python3 -c 'import json, sys; print(" ".join(sys.argv[2] + f for f in json.load(open(sys.argv[1]))["files"]))' \
+  $(if $(wildcard $(TXLS_DESIGN)),$(TXLS_DESIGN) "",$(TXLS_SOURCE)/design.json $(TXLS_SOURCE)/))
 TXLS_SDC_FILES = $(TXLS_SDC) $(wildcard $(dir $(TXLS_SDC))*.tcl)
 TXLS_FLOW_TCL = flow/dont_use.tcl flow/floorplan.tcl flow/pins.tcl flow/scan_swap.tcl flow/pdn.tcl
 
