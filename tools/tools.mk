@@ -13,12 +13,14 @@ endef
 # place and route through the stock flow
 # The released layout is the flow's base variant. The ECO of release 1.1 works
 # on a copy of it in a variant of its own (TXLS_VARIANT = eco, set per target).
+# Release 2.0 gives its own settings (TXLS_CONFIG = flow/r2/config.mk).
 TXLS_VARIANT ?= base
+TXLS_CONFIG ?= flow/config.mk
 TXLS_ORFS_WORK = $(abspath $(TXLS_BUILD)/orfs)
 TXLS_RESULTS = $(TXLS_ORFS_WORK)/results/asap7/txls/$(TXLS_VARIANT)
 TXLS_RELEASE_RESULTS = $(TXLS_ORFS_WORK)/results/asap7/txls/base
 TXLS_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(abspath flow/config.mk) \
+  DESIGN_CONFIG=$(abspath $(TXLS_CONFIG)) \
   WORK_HOME=$(TXLS_ORFS_WORK) \
   FLOW_VARIANT=$(TXLS_VARIANT) \
   TXLS_SDC=$(abspath $(TXLS_SDC)) \
