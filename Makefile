@@ -13,6 +13,7 @@ SIGNOFF_FLAGS ?=
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/r2.mk
 include flow/handoff.mk
 include flow/handoff_clocks.mk
 include tools/equivalence.mk

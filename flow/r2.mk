@@ -1,0 +1,73 @@
+# Release 2.0 is built from the project's root in build/r2 by the stage rules
+# of flow.mk, through a make of its own with the settings of flow/r2/config.mk.
+R2_BUILD = build/r2
+R2_CONFIG = flow/r2/config.mk
+R2_CTS_ARGS = -max_skew 40
+R2_VARS = TXLS_BUILD=$(R2_BUILD) TXLS_SOURCE=. TXLS_DESIGN=design.json TXLS_CONFIG=$(R2_CONFIG) \
+  TXLS_CTS_ARGS="$(R2_CTS_ARGS)"
+R2_MAKE = $(MAKE) --no-print-directory $(R2_VARS)
+R2_SIGNOFF_CONFIG = signoff/txls_r2.toml
+
+# the final DEF of release 1.2, the start of the frozen check
+R2_START_DEF = build/eco2/final.def
+
+.PHONY: r2-synth r2-floorplan r2-place r2-cts r2-route r2-eco r2-final r2-gds r2-frozen r2-early r2-equivalence \
+  r2-check-floorplan
+
+r2-synth:
+	$(R2_MAKE) synth
+
+r2-floorplan:
+	$(R2_MAKE) floorplan
+
+r2-place:
+	$(R2_MAKE) place
+
+r2-cts:
+	$(R2_MAKE) cts
+
+r2-route:
+	$(R2_MAKE) route
+
+r2-eco:
+	$(R2_MAKE) eco
+
+r2-final:
+	$(R2_MAKE) final
+
+r2-gds:
+	$(R2_MAKE) gds
+
+# The chip boundary and the power grid against release 1.2, on the newest
+# stage that the build has (R2_FROZEN_DEF=... names another). The sign-off's
+# own configuration reads the final DEF, so a copy names this one instead.
+R2_FROZEN_DEF ?= $(lastword $(wildcard $(addprefix $(R2_BUILD)/,floorplan.def place.def cts.def route.def final.def)))
+
+r2-frozen:
+	@if [ -z "$(R2_FROZEN_DEF)" ] || [ ! -f "$(R2_FROZEN_DEF)" ]; then echo "r2-frozen: no DEF of release 2.0 in $(R2_BUILD)"; exit 2; fi
+	@if [ ! -f $(R2_START_DEF) ]; then echo "r2-frozen: no final DEF of release 1.2 at $(R2_START_DEF)"; exit 2; fi
+	@mkdir -p build/signoff
+	sed 's|^def = .*|def = "$(R2_FROZEN_DEF)"|' $(R2_SIGNOFF_CONFIG) > build/signoff/txls_r2_frozen.toml
+	$(SIGNOFF) run build/signoff/txls_r2_frozen.toml --only frozen --out build/signoff/r2-frozen
+
+# the checks that the landing check runs on release 2.0 before routing
+r2-early:
+	$(R2_MAKE) place
+	$(SIGNOFF) run $(R2_SIGNOFF_CONFIG) --early $(R2_BUILD)/place.def --out build/signoff/r2-early
+
+# The floorplan check reads the settings that 2.0 shares with 1.0, because it
+# takes the core's utilization as the flow's own setting.
+r2-check-floorplan:
+	$(R2_MAKE) check-floorplan
+
+r2-equivalence:
+	$(R2_MAKE) equivalence TXLS_EQ=$(R2_BUILD)/eq
+
+# Stages of 2.0 are redone when its own settings and scripts change too.
+ifeq ($(TXLS_CONFIG),$(R2_CONFIG))
+$(eval $(call input_stamp,r2_floorplan,$(R2_CONFIG),))
+$(eval $(call input_stamp,r2_cts,$(R2_CONFIG) flow/r2/post_cts.tcl eco/spares.tcl,$(TXLS_CTS_ARGS)))
+
+$(TXLS_BUILD)/floorplan.def: $(TXLS_STAMPS)/r2_floorplan.sha256
+$(TXLS_BUILD)/cts.def: $(TXLS_STAMPS)/r2_cts.sha256
+endif

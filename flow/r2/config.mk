@@ -1,0 +1,13 @@
+include $(dir $(lastword $(MAKEFILE_LIST)))../config.mk
+
+# floorplan
+# Die and core are those of release 1.2, whatever the netlist's area, so that
+# the outline, the pins and the power grid come out the same.
+override undefine CORE_UTILIZATION
+export DIE_AREA = 0 0 376.926 128.296
+export CORE_AREA = 2.052 2.160 374.922 126.090
+
+# clock tree
+# Spare cells join the built tree's leaf nets ahead of the repair, which then
+# legalizes them with the rest.
+export POST_CTS_TCL = $(TXLS_ROOT)/flow/r2/post_cts.tcl
