@@ -66,8 +66,10 @@ r2-equivalence:
 # Stages of 2.0 are redone when its own settings and scripts change too.
 ifeq ($(TXLS_CONFIG),$(R2_CONFIG))
 $(eval $(call input_stamp,r2_floorplan,$(R2_CONFIG),))
+$(eval $(call input_stamp,r2_place,$(R2_CONFIG) flow/r2/place.tcl,))
 $(eval $(call input_stamp,r2_cts,$(R2_CONFIG) flow/r2/post_cts.tcl eco/spares.tcl,$(TXLS_CTS_ARGS)))
 
 $(TXLS_BUILD)/floorplan.def: $(TXLS_STAMPS)/r2_floorplan.sha256
+$(TXLS_BUILD)/place.def: $(TXLS_STAMPS)/r2_place.sha256
 $(TXLS_BUILD)/cts.def: $(TXLS_STAMPS)/r2_cts.sha256
 endif
