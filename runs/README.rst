@@ -386,3 +386,14 @@ signoff-4 on), and the last column the utilization of the final layout.
      - 0
      - frozen check passed
      - not read
+   * - `r2-flow-1 <r2-flow-1.rst>`_
+     - d705c33
+     - final (routed, ECO, GDS) of the flow of release 2.0 on the function of release 1.2, without macro clock gates
+     - +69.9 / 0 (flow's own extraction)
+     - +61.2 / 0
+     - +439.6
+     - +15.1
+     - 180 tracks over the adjusted capacity, all edges with free tracks
+     - 0
+     - 96,768 logic cells, 1,276 spares
+     - 64.0%
