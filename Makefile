@@ -29,12 +29,12 @@ include tests/faults.mk
 
 .PHONY: ci ci-eco2 eco-early eco2-early bench test-model occ-sim occ-sim-bad early signoff signoff-1.2 signoff-1.1 signoff-1.0 runs-picture
 
-# The landing check: the bench of release 1.2 with mutants and coverage, the flow of release 1.0 through
-# routing and its checksum, the ECO of release 1.1 and its checksum, the fix of release 1.2, its
-# equivalence, early constraints and the own checks.
+# The landing check: the bench of the root's RTL with mutants and coverage, the rebuild of releases
+# 1.0, 1.1 and 1.2 to their final DEF checksums with the checks of 1.2, and the flow of release 2.0
+# through routing with its early constraints, floorplan and flow checks and its equivalence.
 ci: bench fold-check fold-check-bad test-model eco2-test-model occ-sim occ-sim-bad fault-entries-check fault-entries-bad place early check-floorplan \
   check-floorplan-faults check-flow-bad four-state-bad check-latency-bad check-vt-bad check-clocks-bad eco-release eco-release-bad \
-  eco2-release eco2-release-bad ci-eco2 eco2-final-check eco2-final-check-bad
+  eco2-release eco2-release-bad ci-eco2 eco2-final-check eco2-final-check-bad r2-final r2-early r2-check-floorplan r2-check-flow r2-equivalence
 
 # checks of the fixed layout, with the files of release 1.2
 ECO2_CI_CHECKS = eco2-early eco2-fix-check eco2-fix-check-bad eco2-check-fix-bad eco2-equivalence check-floorplan check-floorplan-spares-bad \

@@ -12,7 +12,7 @@ R2_SIGNOFF_CONFIG = signoff/txls_r2.toml
 R2_START_DEF = build/eco2/final.def
 
 .PHONY: r2-synth r2-floorplan r2-place r2-cts r2-route r2-eco r2-final r2-gds r2-frozen r2-early r2-equivalence \
-  r2-check-floorplan
+  r2-check-floorplan r2-check-flow
 
 r2-synth:
 	$(R2_MAKE) synth
@@ -38,17 +38,9 @@ r2-final:
 r2-gds:
 	$(R2_MAKE) gds
 
-# The chip boundary and the power grid against release 1.2, on the newest
-# stage that the build has (R2_FROZEN_DEF=... names another). The sign-off's
-# own configuration reads the final DEF, so a copy names this one instead.
-R2_FROZEN_DEF ?= $(lastword $(wildcard $(addprefix $(R2_BUILD)/,floorplan.def place.def cts.def route.def final.def)))
-
-r2-frozen:
-	@if [ -z "$(R2_FROZEN_DEF)" ] || [ ! -f "$(R2_FROZEN_DEF)" ]; then echo "r2-frozen: no DEF of release 2.0 in $(R2_BUILD)"; exit 2; fi
-	@if [ ! -f $(R2_START_DEF) ]; then echo "r2-frozen: no final DEF of release 1.2 at $(R2_START_DEF)"; exit 2; fi
-	@mkdir -p build/signoff
-	sed 's|^def = .*|def = "$(R2_FROZEN_DEF)"|' $(R2_SIGNOFF_CONFIG) > build/signoff/txls_r2_frozen.toml
-	$(SIGNOFF) run build/signoff/txls_r2_frozen.toml --only frozen --out build/signoff/r2-frozen
+# the chip boundary and the power grid against release 1.2, on the final DEF
+r2-frozen: r2-final eco2-final-check
+	$(SIGNOFF) run $(R2_SIGNOFF_CONFIG) --only frozen --out build/signoff/r2-frozen
 
 # the checks that the landing check runs on release 2.0 before routing
 r2-early:
@@ -62,6 +54,11 @@ r2-check-floorplan:
 
 r2-equivalence:
 	$(R2_MAKE) equivalence TXLS_EQ=$(R2_BUILD)/eq
+
+# unconstrained ends, unmatched constraints, illegal macros, supplies, unrouted
+# nets, router violations and slack not in tb/pending, on the final layout
+r2-check-flow:
+	$(R2_MAKE) check-flow
 
 # Stages of 2.0 are redone when its own settings and scripts change too.
 ifeq ($(TXLS_CONFIG),$(R2_CONFIG))
