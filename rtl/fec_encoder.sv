@@ -13,6 +13,8 @@ module fec_encoder (
   output logic          out_valid,
   output logic          out_half,
   output logic          out_sequenced,
+  output logic          out_valid_next,
+  output logic          out_sequenced_next,
   output logic [1023:0] out_data
 );
 
@@ -223,16 +225,21 @@ module fec_encoder (
   assign half_bytes = in_half ? {parity_high[0], parity_high[2], parity_high[1],
                                  parity_low[0], parity_low[2], parity_low[1], in_data[975:0]} : in_data;
 
+  // the next tags also decide the replay ram clock enables
+  assign out_valid_next = !rst && (pipe_enable ? in_valid : out_valid);
+  assign out_sequenced_next = !rst && (pipe_enable ? in_sequenced : out_sequenced);
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      out_valid <= 1'b0;
       out_half <= 1'b0;
-      out_sequenced <= 1'b0;
     end else if (pipe_enable) begin
-      out_valid <= in_valid;
       out_half <= in_half;
-      out_sequenced <= in_sequenced;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    out_valid <= out_valid_next;
+    out_sequenced <= out_sequenced_next;
   end
 
   clock_gate u_stage_gate (

@@ -11,6 +11,7 @@ module lane_read_control #(
   output logic [4:0]  width_onehot,
   output logic        issue_valid,
   output logic        issue_read,
+  output logic        issue_read_next,
   output logic        issue_skp,
   output logic        issue_half,
   output logic [3:0]  issue_round,
@@ -87,6 +88,9 @@ module lane_read_control #(
     end
   end
 
+  // next read, which also opens the staging ram read clocks
+  assign issue_read_next = !rst && (decide || advance) && next_fifo;
+
   assign next_last_round = running ? last_round : last_round_decoded;
   assign flit_units = 5'(next_last_round) + 5'd1;
 
@@ -124,7 +128,7 @@ module lane_read_control #(
       end
 
       issue_valid <= decide || advance;
-      issue_read <= (decide || advance) && next_fifo;
+      issue_read <= issue_read_next;
       issue_skp <= next_skp;
       issue_half <= next_half;
       issue_round <= next_round;

@@ -9,13 +9,18 @@ module replay_buffer (
   input  logic          in_valid,
   input  logic          in_half,
   input  logic          in_sequenced,
+  input  logic          in_valid_next,
+  input  logic          in_sequenced_next,
   input  logic [1023:0] in_data,
   output logic          pipe_enable,
   output logic [9:0]    acked_seq,
   output logic          fifo_wr_en,
   output logic          fifo_wr_half,
+  output logic          fifo_wr_en_next,
+  output logic          fifo_wr_half_next,
   output logic [1023:0] fifo_wr_data,
   input  logic [5:0]    fifo_free_flits,
+  input  logic [5:0]    fifo_free_flits_next,
   output logic          replay_active,
   output logic          acknak_error,
   input  logic          acknak_error_clear
@@ -24,6 +29,7 @@ module replay_buffer (
   logic          new_ready;
   logic          new_take;
   logic          ram_ce;
+  logic          ram_ce_next;
   logic          ram_we;
   logic [7:0]    ram_addr;
   logic [1023:0] ram_rdata;
@@ -43,16 +49,22 @@ module replay_buffer (
     .new_valid       (in_valid),
     .new_half        (in_half),
     .new_sequenced   (in_sequenced),
+    .new_valid_next     (in_valid_next),
+    .new_sequenced_next (in_sequenced_next),
     .fifo_free_flits (fifo_free_flits),
+    .fifo_free_flits_next (fifo_free_flits_next),
     .new_ready       (new_ready),
     .new_take        (new_take),
     .ram_ce          (ram_ce),
+    .ram_ce_next     (ram_ce_next),
     .ram_we          (ram_we),
     .ram_addr        (ram_addr),
     .forward_valid   (forward_valid),
     .forward_replay  (forward_replay),
     .fifo_wr_en      (fifo_wr_en),
     .fifo_wr_half    (fifo_wr_half),
+    .fifo_wr_en_next   (fifo_wr_en_next),
+    .fifo_wr_half_next (fifo_wr_half_next),
     .acked_seq       (acked_seq),
     .replay_active   (replay_active),
     .acknak_error       (acknak_error),
@@ -65,12 +77,15 @@ module replay_buffer (
   // replay macro j holds slices 4j to 4j + 3 of the lane-order word
   for (genvar j = 0; j < 4; j++) begin : g_ram
     sram_sp_256x256 u_ram (
-      .clk   (clk),
-      .ce    (ram_ce),
-      .we    (ram_we),
-      .addr  (ram_addr),
-      .wdata (in_data[256*j +: 256]),
-      .rdata (ram_rdata[256*j +: 256])
+      .clk         (clk),
+      .rst         (rst),
+      .ce_next     (ram_ce_next),
+      .ce          (ram_ce),
+      .we          (ram_we),
+      .addr        (ram_addr),
+      .wdata       (in_data[256*j +: 256]),
+      .rdata       (ram_rdata[256*j +: 256]),
+      .test_enable (scan_en)
     );
   end
 

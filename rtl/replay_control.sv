@@ -8,16 +8,22 @@ module replay_control (
   input  logic        new_valid,
   input  logic        new_half,
   input  logic        new_sequenced,
+  input  logic        new_valid_next,
+  input  logic        new_sequenced_next,
   input  logic [5:0]  fifo_free_flits,
+  input  logic [5:0]  fifo_free_flits_next,
   output logic        new_ready,
   output logic        new_take,
   output logic        ram_ce,
+  output logic        ram_ce_next,
   output logic        ram_we,
   output logic [7:0]  ram_addr,
   output logic        forward_valid,
   output logic        forward_replay,
   output logic        fifo_wr_en,
   output logic        fifo_wr_half,
+  output logic        fifo_wr_en_next,
+  output logic        fifo_wr_half_next,
   output logic [9:0]  acked_seq,
   output logic        replay_active,
   output logic        acknak_error,
@@ -53,6 +59,11 @@ module replay_control (
   logic        read_second;
   logic        first_issue;
   logic [6:0]  write_row;
+  logic        new_ready_next;
+  logic        new_owed_next;
+  logic        replay_second_next;
+  logic [2:0]  in_flight_next;
+  logic        read_first_next;
 
   // ack and nak input register
   always_ff @(posedge clk) begin
@@ -96,6 +107,16 @@ module replay_control (
   assign ram_we = new_take && new_sequenced;
   assign ram_ce = ram_we || read_first || read_second;
 
+  // ram_ce of the next cycle, from the next values of the registers behind it, for the ram clock gates
+  assign new_ready_next = !rst && ((new_take && !new_half) ||
+                                   (!replay_active_next && fifo_free_flits > 6'(in_flight + 3'(first_issue))));
+  assign new_owed_next = !rst && new_take && !new_half;
+  assign replay_second_next = !rst && read_first;
+  assign in_flight_next = rst ? '0 : in_flight + 3'(first_issue) - 3'(fifo_wr_en && fifo_wr_half);
+  assign read_first_next = !rst && replay_active_next && !replay_second_next && !new_owed_next &&
+                           fifo_free_flits_next > 6'(in_flight_next);
+  assign ram_ce_next = (new_ready_next && new_valid_next && new_sequenced_next) || read_first_next || replay_second_next;
+
   always_comb begin
     if (ram_we) begin
       ram_addr = {write_row, new_half};
@@ -113,10 +134,6 @@ module replay_control (
       acknak_error <= 1'b0;
       timer <= '0;
       replay_active <= 1'b0;
-      replay_second <= 1'b0;
-      new_owed <= 1'b0;
-      new_ready <= 1'b0;
-      in_flight <= '0;
     end else begin
       acked_seq <= acked_next;
       if (ram_we && new_half) begin
@@ -135,18 +152,16 @@ module replay_control (
       end
 
       replay_active <= replay_active_next;
-      if (read_first) begin
-        replay_second <= 1'b1;
-      end else if (read_second) begin
-        replay_second <= 1'b0;
-      end
-
-      // the fifo counts a flit once its half 1 write has landed, so room is
-      // taken from the first half issued until that write
-      in_flight <= in_flight + 3'(first_issue) - 3'(fifo_wr_en && fifo_wr_half);
-      new_owed <= new_take && !new_half;
-      new_ready <= (new_take && !new_half) || (!replay_active_next && fifo_free_flits > 6'(in_flight + 3'(first_issue)));
     end
+  end
+
+  // the fifo counts a flit once its half 1 write has landed, so room is
+  // taken from the first half issued until that write
+  always_ff @(posedge clk) begin
+    replay_second <= replay_second_next;
+    in_flight <= in_flight_next;
+    new_owed <= new_owed_next;
+    new_ready <= new_ready_next;
   end
 
   // a restart that meets a half 0 read takes effect after its half 1
@@ -162,20 +177,22 @@ module replay_control (
   end
 
   // every fifo write passes one register after the ram
+  assign fifo_wr_en_next = !rst && forward_valid;
+  assign fifo_wr_half_next = forward_half;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       forward_valid <= 1'b0;
-      fifo_wr_en <= 1'b0;
     end else begin
       forward_valid <= new_take || read_first || read_second;
-      fifo_wr_en <= forward_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     forward_half <= new_take ? new_half : read_second;
     forward_replay <= !new_take;
-    fifo_wr_half <= forward_half;
+    fifo_wr_en <= fifo_wr_en_next;
+    fifo_wr_half <= fifo_wr_half_next;
   end
 
 endmodule

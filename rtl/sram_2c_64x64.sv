@@ -1,24 +1,65 @@
 module sram_2c_64x64 (
   input  logic        wclk,
+  input  logic        write_rst,
+  input  logic        we_next,
   input  logic        we,
   input  logic [5:0]  waddr,
   input  logic [63:0] wdata,
   input  logic        rclk,
+  input  logic        read_rst,
+  input  logic        re_next,
   input  logic        re,
   input  logic [5:0]  raddr,
-  output logic [63:0] rdata
+  output logic [63:0] rdata,
+  input  logic        test_enable
 );
 
+  logic write_clock_enable;
+  logic read_clock_enable;
+  logic write_gclk;
+  logic read_gclk;
+
+  // clock enables, a cycle ahead of we and re
+  always_ff @(posedge wclk) begin
+    write_clock_enable <= we_next;
+  end
+
+  always_ff @(posedge rclk) begin
+    read_clock_enable <= re_next;
+  end
+
+  clock_gate u_write_gate (
+    .clk         (wclk),
+    .enable      (write_clock_enable),
+    .test_enable (test_enable),
+    .gclk        (write_gclk)
+  );
+
+  clock_gate u_read_gate (
+    .clk         (rclk),
+    .enable      (read_clock_enable),
+    .test_enable (test_enable),
+    .gclk        (read_gclk)
+  );
+
   fakeregfile_64x64 u_macro (
-    .wclk      (wclk),
+    .wclk      (write_gclk),
     .wen_in    (we),
     .waddr_in  (waddr),
     .wdata_in  (wdata),
     .wmask_in  ({64{1'b1}}),
-    .rclk      (rclk),
+    .rclk      (read_gclk),
     .ren_in    (re),
     .raddr_in  (raddr),
     .rdata_out (rdata)
   );
+
+  // every macro clock edge carries an access
+  // the enables start from an unknown state, so the checks wait for each side's reset
+  assert property (@(posedge write_gclk) disable iff (test_enable || write_rst) we)
+    else $error("staging ram write clock edge without a write");
+
+  assert property (@(posedge read_gclk) disable iff (test_enable || read_rst) re)
+    else $error("staging ram read clock edge without a read");
 
 endmodule

@@ -4,13 +4,17 @@ module staging_fifo (
   input  logic          lane_rst_in_flit,
   input  logic          fifo_wr_en,
   input  logic          fifo_wr_half,
+  input  logic          fifo_wr_en_next,
+  input  logic          fifo_wr_half_next,
   input  logic [1023:0] fifo_wr_data,
   output logic [5:0]    fifo_free_flits,
+  output logic [5:0]    fifo_free_flits_next,
 
   input  logic          lane_gclk,
   input  logic          lane_rst,
   input  logic          flit_rst_in_lane,
   input  logic          scan_en,
+  input  logic          read_enable_next,
   input  logic          read_enable,
   input  logic          read_half,
   input  logic          read_take,
@@ -27,7 +31,9 @@ module staging_fifo (
 
   logic              write_clear;
   logic              write_drop;
+  logic              write_drop_next;
   logic              write_accept;
+  logic              write_accept_next;
   logic [5:0]        write_count;
   logic [5:0]        write_count_next;
   logic [5:0]        write_gray;
@@ -51,15 +57,25 @@ module staging_fifo (
   assign write_clear = flit_rst || lane_rst_in_flit;
 
   // after a clear, writes are dropped up to the next half 0 so that the fifo restarts on a flit
-  always_ff @(posedge flit_gclk) begin
+  always_comb begin
     if (write_clear) begin
-      write_drop <= 1'b1;
+      write_drop_next = 1'b1;
     end else if (fifo_wr_en && !fifo_wr_half) begin
-      write_drop <= 1'b0;
+      write_drop_next = 1'b0;
+    end else begin
+      write_drop_next = write_drop;
     end
   end
 
-  assign write_accept = fifo_wr_en && !write_clear && (!write_drop || !fifo_wr_half);
+  // Registered so that the macro write clocks can be gated a cycle ahead. The clear is left out because
+  // its assertion cannot be foreseen, so a write can still land while it lasts, always in a slot that the
+  // lane side reads only after it has been written again.
+  assign write_accept_next = fifo_wr_en_next && (!write_drop_next || !fifo_wr_half_next);
+
+  always_ff @(posedge flit_gclk) begin
+    write_drop <= write_drop_next;
+    write_accept <= write_accept_next;
+  end
 
   gray_pointer u_write_pointer (
     .clk        (flit_gclk),
@@ -81,12 +97,10 @@ module staging_fifo (
   assign read_count_flit = gray_to_binary(read_gray_flit);
 
   // free space already counts the half 1 written at the same edge
+  assign fifo_free_flits_next = write_clear ? '0 : 6'd32 - (write_count_next - read_count_flit);
+
   always_ff @(posedge flit_gclk) begin
-    if (write_clear) begin
-      fifo_free_flits <= '0;
-    end else begin
-      fifo_free_flits <= 6'd32 - (write_count_next - read_count_flit);
-    end
+    fifo_free_flits <= fifo_free_flits_next;
   end
 
   // read side
@@ -148,14 +162,19 @@ module staging_fifo (
   // staging rams and read register
   for (genvar m = 0; m < 16; m++) begin : g_ram
     sram_2c_64x64 u_ram (
-      .wclk  (flit_gclk),
-      .we    (write_accept),
-      .waddr ({write_count[4:0], fifo_wr_half}),
-      .wdata (fifo_wr_data[64*m +: 64]),
-      .rclk  (lane_gclk),
-      .re    (read_enable),
-      .raddr ({read_count[4:0], read_half}),
-      .rdata (ram_data[m])
+      .wclk        (flit_gclk),
+      .write_rst   (flit_rst),
+      .we_next     (write_accept_next),
+      .we          (write_accept),
+      .waddr       ({write_count[4:0], fifo_wr_half}),
+      .wdata       (fifo_wr_data[64*m +: 64]),
+      .rclk        (lane_gclk),
+      .read_rst    (lane_rst),
+      .re_next     (read_enable_next),
+      .re          (read_enable),
+      .raddr       ({read_count[4:0], read_half}),
+      .rdata       (ram_data[m]),
+      .test_enable (scan_en)
     );
 
     clock_gate u_read_gate (

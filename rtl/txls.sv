@@ -71,13 +71,19 @@ module txls #(
   logic          encoded_valid;
   logic          encoded_half;
   logic          encoded_sequenced;
+  logic          encoded_valid_next;
+  logic          encoded_sequenced_next;
   logic [1023:0] encoded_data;
 
   logic          fifo_wr_en;
   logic          fifo_wr_half;
+  logic          fifo_wr_en_next;
+  logic          fifo_wr_half_next;
   logic [1023:0] fifo_wr_data;
   logic [5:0]    fifo_free_flits;
+  logic [5:0]    fifo_free_flits_next;
   logic          flit_ready;
+  logic          read_enable_next;
   logic          read_enable;
   logic          read_half;
   logic          read_take;
@@ -249,6 +255,8 @@ module txls #(
     .out_valid       (encoded_valid),
     .out_half        (encoded_half),
     .out_sequenced   (encoded_sequenced),
+    .out_valid_next     (encoded_valid_next),
+    .out_sequenced_next (encoded_sequenced_next),
     .out_data        (encoded_data)
   );
 
@@ -263,13 +271,18 @@ module txls #(
     .in_valid        (encoded_valid),
     .in_half         (encoded_half),
     .in_sequenced    (encoded_sequenced),
+    .in_valid_next     (encoded_valid_next),
+    .in_sequenced_next (encoded_sequenced_next),
     .in_data         (encoded_data),
     .pipe_enable     (pipe_enable),
     .acked_seq       (acked_seq),
     .fifo_wr_en      (fifo_wr_en),
     .fifo_wr_half    (fifo_wr_half),
+    .fifo_wr_en_next   (fifo_wr_en_next),
+    .fifo_wr_half_next (fifo_wr_half_next),
     .fifo_wr_data    (fifo_wr_data),
     .fifo_free_flits (fifo_free_flits),
+    .fifo_free_flits_next (fifo_free_flits_next),
     .replay_active      (replay_active),
     .acknak_error       (acknak_error),
     .acknak_error_clear (acknak_error_clear)
@@ -282,12 +295,16 @@ module txls #(
     .lane_rst_in_flit (lane_rst_in_flit),
     .fifo_wr_en       (fifo_wr_en),
     .fifo_wr_half     (fifo_wr_half),
+    .fifo_wr_en_next  (fifo_wr_en_next),
+    .fifo_wr_half_next (fifo_wr_half_next),
     .fifo_wr_data     (fifo_wr_data),
     .fifo_free_flits  (fifo_free_flits),
+    .fifo_free_flits_next (fifo_free_flits_next),
     .lane_gclk        (lane_gclk),
     .lane_rst         (lane_rst),
     .flit_rst_in_lane (flit_rst_in_lane),
     .scan_en          (scan_en),
+    .read_enable_next (read_enable_next),
     .read_enable      (read_enable),
     .read_half        (read_half),
     .read_take        (read_take),
@@ -308,6 +325,7 @@ module txls #(
     .skp_interval     (skp_interval),
     .active_width     (active_width),
     .flit_ready       (flit_ready),
+    .read_enable_next (read_enable_next),
     .read_enable      (read_enable),
     .read_half        (read_half),
     .read_take        (read_take),
