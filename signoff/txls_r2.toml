@@ -1,10 +1,15 @@
-include = ["signoff/txls.limits.toml", "signoff/txls.bumps.toml", "signoff/txls.common.toml"]
+include = ["signoff/txls.limits.toml", "signoff/txls.bumps.toml", "signoff/txls.common.toml", "signoff/txls_r2.faults.toml"]
 name = "txls-r2"
 design = "design.json"
 patience = 2
 
 # Release 2.0, the full-layer revision of release 1.2 for power, built from
 # the project's root (make r2-final).
+
+# The bench faults come from the included txls_r2.faults.toml, one entry for
+# each patch in tests/faults, taken from tests/faults/r2 where release 2.0
+# needs its own copy, and one for each fault of release 2.0 alone, the widened
+# macro clock enables among them (make fault-entries).
 [files]
 synth = "build/r2/synth/txls.v"
 def = "build/r2/final.def"
