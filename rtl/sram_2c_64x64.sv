@@ -55,11 +55,12 @@ module sram_2c_64x64 (
   );
 
   // every macro clock edge carries an access
-  // the enables start from an unknown state, so the checks wait for each side's reset
-  assert property (@(posedge write_gclk) disable iff (test_enable || write_rst) we)
+  // The enables start from an unknown state, so the checks wait for each side's reset. They also stay off
+  // while the test enable or the reset is unknown at power-up, when an unknown gated clock counts as an edge.
+  assert property (@(posedge write_gclk) disable iff (test_enable !== 1'b0 || write_rst !== 1'b0) we)
     else $error("staging ram write clock edge without a write");
 
-  assert property (@(posedge read_gclk) disable iff (test_enable || read_rst) re)
+  assert property (@(posedge read_gclk) disable iff (test_enable !== 1'b0 || read_rst !== 1'b0) re)
     else $error("staging ram read clock edge without a read");
 
 endmodule
