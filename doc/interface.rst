@@ -297,3 +297,7 @@ full clock pulses at its own rate, and the APB domain gets scan_clk. scan_en
 must stay low for at least 40 ns and then high for at least 4 cycles of the
 slower fast clock before the next request. scan_clk is held low while
 test_mode is 0.
+
+Every RAM clock pin is clocked at each scan_clk edge in shift mode. In
+capture mode a RAM clock pin gets its domain's pulses only while the scanned
+enable register of its clock gate holds 1.

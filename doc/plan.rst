@@ -228,7 +228,20 @@ FLITs. The lane side sees only whole FLITs.
 The write side's free count (fifo_free_flits) is registered and already
 counts a half 1 written at the same edge. Either clear sets a drop state in
 which every write is discarded. A half-0 write ends the drop state and is
-stored. The lane side sees a FLIT as ready only when a whole FLIT waits
+stored.
+
+The FIFO write (write_accept) is a register that is loaded one cycle ahead,
+from the next values of the replay buffer's write request, its half and the
+drop state, so that it can also open the macro write clocks (Macro clock
+gates). It equals the write of release 1.2 in every cycle without a clear.
+A clear asserts at once and cannot be foreseen, so it is left out of the
+next value. A write that was decided before a clear asserted still reaches
+the macros at the clear's first edge, in the slot under the old write
+pointer. While a lane clear lasts, the half 0 of a FLIT that was already
+issued still reaches entry 0. The pointers, the free count and the drop
+state are those of release 1.2, and after a clear a slot is published only
+once both its halves have been written again, so the lane side never reads
+those entries and nothing changes at the ports. The lane side sees a FLIT as ready only when a whole FLIT waits
 beyond the one that it is reading, and never while one of its clears is
 asserted. On a flit-only clear the lane side clears its read pointer at the
 last read of the FLIT that it is sending, or at once if it sends none, so at
@@ -466,6 +479,79 @@ most 90 ps in the controller and 290 ps in the tree and the route from the
 port. Skew is at most 60 ps within each domain. Each controller sits at the
 middle of its domain's sink bounding box. The controllers and the top two
 tree levels use SLVT cells.
+
+Macro clock gates
+~~~~~~~~~~~~~~~~~
+
+From release 2.0 every clock pin of every RAM passes a clock gate, so that a
+macro sees a clock edge only in a cycle in which it is read or written. The
+gates sit in the RAM wrappers between the domain's tree and the macro pin.
+Each gate has an enable register of its own, so that the layout can place
+the register beside its gate. The register loads, one cycle ahead, the
+value that the macro's access input will have in the next cycle, which the
+controlling logic already computes as the next state of its own registers.
+
+============== ===== ======== ============================ ========================
+macro pin      gates clock    enable register loads        macro input it equals
+============== ===== ======== ============================ ========================
+staging rclk   16    lane_clk issue_read_next              re (issue_read)
+staging wclk   16    flit_clk write_accept_next            we (write_accept)
+replay clk     4     flit_clk ram_ce_next                  ce (ram_ce)
+============== ===== ======== ============================ ========================
+
+The registers are read_clock_enable and write_clock_enable in each
+u_fifo.g_ram[m].u_ram, and clock_enable in each u_replay.g_ram[j].u_ram.
+The gates are u_read_gate, u_write_gate and u_gate in the same wrappers.
+
+issue_read_next is the value that loads issue_read in the read controller.
+It is 1 when the next cycle issues a beat of a FIFO item, and 0 in a lane
+reset. write_accept_next
+is the FIFO write of the next cycle, formed from the next values of the
+replay buffer's FIFO write request, its half and the drop state (Staging
+FIFO). The same value loads write_accept, which drives we of all sixteen
+macros and advances the write pointer. ram_ce_next is ram_ce formed from the
+next values of every register behind it: new_ready, the valid and sequenced
+tags of the FEC stage, replay_active, replay_second, new_owed, in_flight and
+the FIFO's free count. All three are exact, so every enable register holds
+the same value as the access input of its macro in every cycle, and the
+replay path is unchanged cycle by cycle.
+
+Each enable register is clocked by its domain's tree ahead of the gate, and
+the gate's latch takes the enable while the clock is low. No enable comes from a port through logic,
+because the gate's clock pin sees the edge before the macro does and the
+launching register can arrive up to the skew limit later. The sign-off times
+each enable as a clock-gating check at the gate's clock pin in func and
+capture modes. In shift mode scan_en holds the test enable at 1, so the gate
+passes every scan_clk edge, and the sign-off times the macro pins on scan_clk
+as it times every other register behind a gate. The mode constraints are
+those of release 1.2.
+
+=========== ==================================================================
+mode        edges at each macro clock pin
+=========== ==================================================================
+func        the domain clock's edges in the cycles of a read or write
+shift       every scan_clk edge, as in release 1.2, with the macro's enable,
+            address and data inputs following the registers that drive them
+capture     the domain's capture pulses in which the gate's enable register
+            holds 1: the shifted value at the first pulse and the value that
+            the first pulse loaded at the second
+=========== ==================================================================
+
+The enable registers are scan flops, so a test pattern sets each macro's
+clock in capture mode. A kit clock gate passes the clock when either its
+enable or its test enable is 1, so the test enable can only force a macro
+clock on. With the test enable tied low, a macro would be clocked in shift
+mode wherever the shifting enable register happened to hold 1. The test
+enable is therefore on scan_en, as for the other gates of the design, and
+the macros see every shift edge as in release 1.2.
+
+Each wrapper asserts that every rising edge at a macro clock pin comes with
+its access input at 1 (we at wclk, re at rclk, ce at the replay clock). The
+check is off while the test enable is high, because the gate then passes
+every edge, and while the domain's reset is asserted, because an enable
+register and the access input agree only from the first edge that loads
+both, and that edge comes in reset. An enable that opens in more cycles than needed changes no
+output, and this check is what makes the testbench fail on it.
 
 Resets
 ------
