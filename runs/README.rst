@@ -386,3 +386,14 @@ signoff-4 on), and the last column the utilization of the final layout.
      - 0
      - frozen check passed
      - not read
+   * - `rtl-3 <rtl-3.rst>`_
+     - fa44002
+     - macro clock gates of release 2.0 on the RTL: bench, mutants and coverage passing (SIGNOFF PARTIAL), the faults of 2.0, synthesis keeping all 36 enable registers
+     - no layout
+     - no layout
+     - no layout
+     - no layout
+     - no layout
+     - no layout
+     - 70,497 synthesized
+     - no layout
