@@ -10,7 +10,7 @@ export CORE_AREA = 2.052 2.160 374.922 126.090
 # placement
 # Clock gates of the macros go beside their pins after global placement.
 export PRE_RESIZE_TCL = $(TXLS_ROOT)/flow/r2/place.tcl
-export TXLS_MACRO_CLOCK_GATES = 0
+export TXLS_MACRO_CLOCK_GATES = 36
 
 # clock tree
 # Spare cells join the built tree's leaf nets ahead of the repair, which then
