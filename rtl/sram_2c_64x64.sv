@@ -55,7 +55,7 @@ module sram_2c_64x64 (
   );
 
   // every macro clock edge carries an access
-  // The enables start from an unknown state, so the checks wait for each side's reset. They also stay off
+  // the enables start from an unknown state, so the checks wait for each side's reset. they also stay off
   // while the test enable or the reset is unknown at power-up, when an unknown gated clock counts as an edge.
   assert property (@(posedge write_gclk) disable iff (test_enable !== 1'b0 || write_rst !== 1'b0) we)
     else $error("staging ram write clock edge without a write");

@@ -35,7 +35,7 @@ module sram_sp_256x256 (
   );
 
   // every macro clock edge carries an access
-  // The enable starts from an unknown state, so the check waits for the reset. It also stays off while the
+  // the enable starts from an unknown state, so the check waits for the reset. it also stays off while the
   // test enable or the reset is unknown at power-up, when an unknown gated clock counts as an edge.
   assert property (@(posedge gclk) disable iff (test_enable !== 1'b0 || rst !== 1'b0) ce)
     else $error("replay ram clock edge without an access");

@@ -67,7 +67,7 @@ module staging_fifo (
     end
   end
 
-  // Registered so that the macro write clocks can be gated a cycle ahead. The clear is left out because
+  // registered so that the macro write clocks can be gated a cycle ahead. the clear is left out because
   // its assertion cannot be foreseen, so a write can still land while it lasts, always in a slot that the
   // lane side reads only after it has been written again.
   assign write_accept_next = fifo_wr_en_next && (!write_drop_next || !fifo_wr_half_next);

@@ -60,9 +60,10 @@ The two control survivors are those of releases 1.1 and 1.2. Four drawn
 mutants lie in the new logic and were caught: an inverted read clock enable
 register (by ``+test=flit_reset``), '!new_owed_next' stuck at 0 in
 read_first_next (``+test=resets``), and two in write_accept_next and the
-next drop state (``+test=flit_reset``). The commit after fa44002 changes only
-the condition under which the assertions are off, which the mutants and the
-two-state bench do not see; the bench ran again on it and passed its 12 runs.
+next drop state (``+test=flit_reset``). Commit c54746d changes only the
+condition under which the assertions are off. The same five checks ran again
+on it (build/signoff/bench-r2-final, 5 min 31 s) with the same verdict and
+the same figures. The later commits change comments only.
 
 ``make test-model`` ran 73 tests and passed, and ``make fold-check`` passed
 with the nine files above listed as changed. ``make fold-check-bad`` still
