@@ -25,13 +25,27 @@ foreach inst [$block getInsts] {
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
 
+  # synthesis maps the enable register to a flop with an inverted output, so
+  # one inverter or buffer may stand between it and the gate
   set enable [[$inst findITerm ENA] getNet]
   set driver [expr {$enable eq "NULL" ? "NULL" : [$enable getFirstOutput]}]
+  set between {}
+  if { $driver ne "NULL" && [regexp {^(INV|BUF)} [[[$driver getInst] getMaster] getName]] } {
+    set between [$driver getInst]
+    set input [[lindex [lmap term [$between getITerms] { if { [$term isInputSignal] } { set term } else continue }] 0] getNet]
+    set driver [expr {$input eq "NULL" ? "NULL" : [$input getFirstOutput]}]
+  }
   if { $driver eq "NULL" || ![[[$driver getInst] getMaster] isSequential] } {
     error "clock gate [$inst getName] of macro pin [[$pin getInst] getName]/[[$pin getMTerm] getName] takes its enable from no register"
   }
   set register [$driver getInst]
-  $register setLocation [expr {$x + [[$inst getMaster] getWidth]}] $y
+  set next [expr {$x + [[$inst getMaster] getWidth]}]
+  if { $between ne {} } {
+    $between setLocation $next $y
+    $between setPlacementStatus PLACED
+    set next [expr {$next + [[$between getMaster] getWidth]}]
+  }
+  $register setLocation $next $y
   $register setPlacementStatus PLACED
   incr moved
 }
