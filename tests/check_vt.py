@@ -65,6 +65,8 @@ def main():
     parser.add_argument("--lef", nargs="+",
                         default=sorted(glob.glob(os.path.join(os.environ.get("FLOW_HOME", "/nonexistent"),
                                                               "platforms/asap7/lef/*.lef"))))
+    parser.add_argument("--limit", type=float, default=LIMIT_PCT,
+                        help="share in percent; a revision may hold it below the specification's")
     args = parser.parse_args()
 
     try:
@@ -104,8 +106,8 @@ def main():
     print(f"check_vt: {args.def_file}")
     print(f"  {total} logic cells: " + ", ".join(f"{flavour} {count}" for flavour, count in sorted(flavours.items())))
     print(f"  {sum(physical.values())} fill, tap and decap cells left out ({physical_slvt} of them SLVT), {macros} macros")
-    print(f"  SLVT {slvt} of {total} logic cells, {share:.1f}% against at most {LIMIT_PCT:.0f}%")
-    passed = share <= LIMIT_PCT
+    print(f"  SLVT {slvt} of {total} logic cells, {share:.1f}% against at most {args.limit:g}%")
+    passed = share <= args.limit
     print(f"check_vt: {'PASS' if passed else 'FAIL'}")
     return 0 if passed else 1
 

@@ -46,10 +46,11 @@ check-clocks-bad:
 
 # threshold mix
 CHECK_VT_DEF ?= $(TXLS_RESULTS)/6_final.def
+CHECK_VT_LIMIT ?= 28
 
 check-vt: $(TXLS_BUILD)/final.def
 	@if [ ! -f "$(CHECK_VT_DEF)" ]; then echo "check-vt: no final DEF"; exit 2; fi
-	python3 tests/check_vt.py --def $(CHECK_VT_DEF)
+	python3 tests/check_vt.py --def $(CHECK_VT_DEF) --limit $(CHECK_VT_LIMIT)
 
 check-vt-bad:
 	@mkdir -p $(CHECKS_WORK)
