@@ -71,6 +71,26 @@ eco-early: $(ECO_BUILD)/patch.def
 eco2-early: $(ECO2_BUILD)/patch.def
 	$(SIGNOFF) run $(SIGNOFF_CONFIG_1_2) --early $< --out build/signoff/eco2-early
 
+# The whole sign-off of release 2.0 and the project's own checks, from whatever the build lacks up to
+# the GDS and hand-off views of 2.0. The frozen check starts from the final DEF of release 1.2, so the
+# releases before it are rebuilt and each is held to its checksum first.
+R2_OWN_CHECKS = check-floorplan check-floorplan-spares-bad check-flow check-clocks check-vt check-latency scan-shift \
+  four-state check-spares check-spares-bad check-bumps
+R2_CHECK_VARS = CHECK_FLOORPLAN_DEF=$(R2_BUILD)/final.def CHECK_VT_LIMIT=6.8 SPARES_DEF=$(R2_BUILD)/final.def
+R2_TOP_CHECKS = eco-release eco-release-bad eco2-release eco2-release-bad eco2-final-check eco2-final-check-bad \
+  fold-check fold-check-bad
+
+signoff: r2-gds eco2-final-check
+	@status=0; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	for check in $(R2_TOP_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
+	done; \
+	for check in $(R2_OWN_CHECKS); do \
+	  $(R2_MAKE) $$check $(R2_CHECK_VARS) || { echo "signoff: $$check failed"; status=1; }; \
+	done; \
+	exit $$status
+
 # The whole sign-off of release 1.2 and the project's own checks, from whatever
 # the build lacks up to the GDS of the fix. The checks of the released layout
 # read the files of release 1.2 through ECO2_CHECK_VARS.

@@ -186,11 +186,12 @@ check-bumps-bad: $(TXLS_BUILD)/final.def
 	  echo "check-bumps-bad: moved straps gave the committed points"; exit 1; fi
 	@echo "check-bumps-bad: moved straps gave other points, as they must"
 
-# margin by path class on the final layout with the sign-off's parasitics, setup at SS and hold at FF
+# Margin by path class on the final layout of release 2.0 with the parasitics of its last sign-off run,
+# setup at SS and hold at FF. The classes of the macro clock gates match nothing in releases 1.0 to 1.2.
 MARGINS_WORK ?= build/margins
-MARGINS_DEF ?= $(TXLS_BUILD)/final.def
-MARGINS_PARASITICS ?= build/signoff/txls/parasitics
-MARGINS_SIGNOFF ?= build/signoff/txls/report.json
+MARGINS_DEF ?= build/r2/final.def
+MARGINS_PARASITICS ?= build/signoff/txls-r2/parasitics
+MARGINS_SIGNOFF ?= build/signoff/txls-r2/report.json
 MARGINS_REPORTS = $(foreach mode,$(TXLS_MODES),$(foreach corner,SS FF,$(MARGINS_WORK)/$(mode).$(corner)))
 
 # OpenROAD's own timer, the one that the sign-off runs. The router's timer keeps the data checks of the scan
@@ -211,3 +212,10 @@ margins:
 	    $(MARGINS_TIMER) flow/margins.tcl > $$report.log 2>&1 || { tail -3 $$report.log; exit 1; }; \
 	done; done
 	python3 flow/margins.py $(MARGINS_REPORTS) --signoff $(MARGINS_SIGNOFF) > $(MARGINS_WORK)/margins.rst
+
+# the same on release 1.0, with the parasitics of its own sign-off run
+.PHONY: margins-1.0
+
+margins-1.0:
+	$(MAKE) --no-print-directory margins MARGINS_DEF=$(TXLS_BUILD)/final.def MARGINS_PARASITICS=build/signoff/txls/parasitics \
+	  MARGINS_SIGNOFF=build/signoff/txls/report.json MARGINS_WORK=build/margins-1.0

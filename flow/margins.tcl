@@ -43,6 +43,9 @@ set classes [list \
   "replay macro read" [list cells $replay_ram] {} \
   "replay control" {} [list cells {u_replay\.u_control\..*}] \
   "staging macro write" {} [list pins "$ram/(waddr_in.*|wdata_in.*|wen_in)"] \
+  "staging read clock gates" {} [list pins {u_fifo\.g_ram\[[0-9]+\]\.u_ram\.u_read_gate\.u_cell/ENA}] \
+  "staging write clock gates" {} [list pins {u_fifo\.g_ram\[[0-9]+\]\.u_ram\.u_write_gate\.u_cell/ENA}] \
+  "replay clock gates" {} [list pins {u_replay\.g_ram\[[0-9]+\]\.u_ram\.u_gate\.u_cell/ENA}] \
   "other clock-gate enables" {} [list pins {u_(striper|fifo|assembler|crc|fec|replay)\..*u_cell/ENA}] \
   "lane pulse window" {} [list pins {u_lane_occ\.u_fast_gate\.u_cell/ENA}] \
   "flit pulse window" {} [list pins {u_flit_occ\.u_fast_gate\.u_cell/ENA}] \
