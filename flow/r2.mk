@@ -70,3 +70,15 @@ $(TXLS_BUILD)/floorplan.def: $(TXLS_STAMPS)/r2_floorplan.sha256
 $(TXLS_BUILD)/place.def: $(TXLS_STAMPS)/r2_place.sha256
 $(TXLS_BUILD)/cts.def: $(TXLS_STAMPS)/r2_cts.sha256
 endif
+
+# floorplan picture of the final layout, the 36 macro clock gates ringed
+R2_GATE_PATTERN = u_(fifo|replay)\.g_ram\\\[[0-9]+\\\]\.u_ram\.u_(read_gate|write_gate|gate)\.u_cell
+
+.PHONY: r2-picture
+
+r2-picture: $(R2_BUILD)/floorplan.png
+
+$(R2_BUILD)/floorplan.png: $(R2_BUILD)/final.def flow/unit_picture.py
+	$(or $(PYTHON_EXE),python3) flow/unit_picture.py --def $< --lef $(TXLS_LEFS) --out $@ --ring-each \
+	  --mark $$(grep -oE '^ +- $(R2_GATE_PATTERN) ' $< | awk '{ gsub(/\\/, "", $$2); print $$2 }') \
+	  --mark-label "macro clock gates of release 2.0" > $@.log

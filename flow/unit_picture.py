@@ -213,6 +213,7 @@ def main():
     parser.add_argument("--width", type=int, default=1200)
     parser.add_argument("--mark", nargs="*", default=[], help="cells to ring, such as the spare cells that a fix uses")
     parser.add_argument("--mark-label", default="spare cells used by the fix")
+    parser.add_argument("--ring-each", action="store_true", help="ring every marked cell on its own, for cells spread over the die")
     args = parser.parse_args()
 
     sizes, pins, blocks = read_lefs(args.lef)
@@ -266,7 +267,7 @@ def main():
             counts["unreached"] += 1
         if re.match(r"u_(lane|flit)_occ\.", name):
             controllers[name.split(".")[0]].append(box.center())
-        if name in args.mark:
+        if name.replace("\\", "") in args.mark:
             marked.append(box)
     if len(macros) != 20:
         sys.exit("unit_picture: %d macros in the layout, 20 expected" % len(macros))
@@ -324,6 +325,11 @@ def main():
             centre = box.center()
             top.shapes(mark_layer).insert(db.Box(centre.x - 3 * pixel, centre.y - 3 * pixel,
                                                  centre.x + 3 * pixel, centre.y + 3 * pixel))
+    if marked and args.ring_each:
+        for box in marked:
+            centre = box.center()
+            top.shapes(marker_layer).insert(ring(centre.x, centre.y, int(2 * micron), 2 * pixel))
+    elif marked:
         span = db.Box()
         for box in marked:
             span += box
