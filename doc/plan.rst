@@ -988,3 +988,84 @@ the spare inputs, and the router found no way into several of them
 (runs/eco-2.rst). The fix changes nine nets: the tie net and
 eco_030917, which are only cut, four released nets that gain a branch, and
 three new nets. Their new wires are 147 um long on M2 and M3.
+
+Release 2.0
+~~~~~~~~~~~
+
+Release 2.0 is a full-layer revision with the function of release 1.2 and
+less power. It is a drop-in replacement for release 1.2: ports, pins, pin
+order, outline, bump map and power grid are those of release 1.2, and so are
+the mean clock arrivals at the port registers that the chip closed its paths
+against. Placement, the clock trees below the port registers' arrival,
+routing and the spare cells are built anew. The RTL of release 2.0 is the
+RTL of release 1.2 with the macro clock gates (Macro clock gates). The
+sources of release 1.0 stand unchanged in releases/1.0, from which the
+layouts of releases 1.0, 1.1 and 1.2 are rebuilt and held to their final DEF
+checksums.
+
+The layout starts from the floorplan of release 1.2. The die and core are
+given explicitly (376.926 x 128.296 um and 2.052, 2.160 to 374.922, 126.090
+um), because the flow's own sizing from utilization would follow the new
+netlist. The pins, the macro places and the power grid come from the same
+scripts as in release 1.2, and the sign-off's frozen check holds ports, pins,
+pin order, outline and the power-only layers V7, M8, V8, M9, V9 and the pads
+to the final DEF of release 1.2. Each macro clock gate is placed at the top
+edge of its macro above the clock pin, with its enable register beside it,
+after global placement. Spare cells are added as in release 1.1 (Spare
+cells), after the clock tree and before routing.
+
+Power budget
+^^^^^^^^^^^^
+
+Power is counted as the sign-off counts it (Power and drop). A macro clock
+pin costs 2.69 pJ for every edge, so a clock pin that toggles in every cycle
+costs 4.3 mW at lane_clk and 2.69 mW at flit_clk. Release 1.2 clocks every
+macro pin in every cycle: 68.9 mW on the staging read clocks, 43.0 mW on the
+staging write clocks and 10.8 mW on the replay RAMs.
+
+A read round supplies 8 bytes per active lane and the lanes take 5 bytes per
+lane_clk cycle, so a round is needed in 10 of 16 cycles at every width from
+x2 to x16, and slightly fewer with SKP ordered sets. At x1 a round reads half
+of the macros. The staging write clocks and the replay RAM clocks follow the
+FLIT rate, which halves with each halving of the width. The saving of the
+macro clock gates is therefore:
+
+======= ============= ============== =========== ============
+width   staging read  staging write  replay      all
+======= ============= ============== =========== ============
+x16     25.8 mW       0.2 mW         0.0 mW      26.0 mW
+x8      25.8 mW       21.5 mW        5.4 mW      52.7 mW
+x4      25.8 mW       32.3 mW        8.1 mW      66.2 mW
+x2      25.8 mW       37.6 mW        9.5 mW      72.9 mW
+x1      47.4 mW       40.3 mW        10.1 mW     97.8 mW
+======= ============= ============== =========== ============
+
+The x16 figures assume that the flit side writes in nearly every cycle, as
+the sustained workload does. With the FLIT input stalled the staging RAMs are
+neither written nor read, since IDLE FLITs are made on the lane side, and
+the whole 122.7 mW of macro clock power is saved.
+
+The cells must give at least 8 mW more, net of the 36 gates and 37 enable
+registers, so that release 2.0 reaches 306.9 - 26.0 - 8.0 = 272.9 mW at x16,
+about 3 mW under the goal of 276 mW (10% below release 1.2). The cells of
+release 1.2 draw 84.1 mW on the sign-off's window (runs/power-1.rst): clock
+buffers 10.7 mW, register clock pins 13.5 mW, register data 13.4 mW, logic
+buffers and inverters 25.0 mW and logic gates 21.2 mW, with only 0.75 mW of
+cell leakage. The cells' part therefore comes from the clock tree and from
+size recovery on the logic, not from leakage.
+
+Recovery rules
+^^^^^^^^^^^^^^
+
+Threshold and size recovery leaves every path with at least 4% of its period
+in setup slack at SS (25 ps on lane_clk, 40 ps on flit_clk), and never takes
+a path below that margin. Hold stays met at FF. The SLVT share of the logic
+cells stays at or below that of release 1.2 (6.8%). The port registers and
+the cells that drive or take a port are left out of recovery, because a
+change there moves the port arcs and pin capacitances that the chip has
+closed against.
+
+The mean clock arrival at each fast domain's port registers stays within 10
+ps of release 1.2's at SS and FF in func and capture, because the port
+budgets are referenced to it. Insertion delay stays at most 380 ps and skew
+at most 60 ps through the macro clock gates.
