@@ -299,6 +299,116 @@ the write-back steps.
        except, each with its reason.
      - the frozen check of the sign-off of release 1.2 (signoff/txls_eco2.toml)
 
+Release 2.0: power recovery
+---------------------------
+
+Release 2.0 gates the RAM clocks and recovers power in the cells in a
+full-layer revision that keeps the function and the chip boundary of
+release 1.2 (Specification, Release 2.0 and Macro clock gates). One review
+worked cases through its plan at limits, errors, mode changes and against
+the budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - The breakdown of the plan adds to 307.5 mW, not the 306.9 mW of the
+       sign-off of release 1.2. Read-clock gating saves 26.0 mW at x16, and
+       5 mW from the cells then gives 275.7 mW at best before the new gates
+       are paid for, so the goal of 276 mW is met by 0.3 mW or missed.
+     - high
+     - The breakdown is measured again on the layout of release 1.2 before
+       any change, and the cells must give at least 8 mW net of the new
+       gates and enable registers, which clears the goal by about 3 mW.
+     - runs/power-1.rst (release 1.2 by group and type, adding up to the
+       sign-off's 306.89 mW), and the same breakdown of release 2.0 in its
+       sign-off run record
+   * - P2
+     - Port budgets are referenced to the mean clock arrival, and the chip
+       closed its paths against release 1.2. A flit_clk tree 40 ps shorter
+       turns the 400 ps input budget into 440 ps at chip level, and a
+       lane_clk tree 40 ps longer takes 40 ps from the PHY on lane_tx_data.
+       Recovery on port cells also moves pin capacitance on up to 1,900
+       pins.
+     - high
+     - The mean arrival at each fast domain's port registers stays within
+       10 ps of release 1.2's at SS and FF. Port registers and port cells
+       stay out of recovery. The timing models of both releases are
+       compared arc by arc, and the integration notes list what moved.
+     - ``make port-arrivals`` (runs/port-arrivals-1.rst for release 1.2),
+       the comparison of the hand-off views, and the section on release
+       2.0 in the integration notes
+   * - P3
+     - The patch of release 1.1 touches replay_buffer.sv and txls.sv, which
+       the macro gating also edits. Deriving the sources of release 1.0 by
+       reverse patches from those of 2.0 fails or applies with fuzz, and
+       the checksums of 1.0, 1.1 and 1.2 and the start of the frozen check
+       of 2.0 are lost with them.
+     - high
+     - The sources of release 1.0 stand unchanged in releases/1.0 and are
+       built from there. Flow changes of release 2.0 are new files under
+       flow/r2 or settings in flow/r2/config.mk.
+     - CI rebuilds releases 1.0, 1.1 and 1.2 to their final DEF checksums
+       on every landing (``make eco-release``, ``make eco2-release``,
+       ``make eco2-final-check``); runs/ci-9.rst
+   * - P4
+     - The logic that drove a staging RAM's enable pin was closed to the
+       macro pin. At a clock gate it loses the gate's delay, and up to the
+       skew limit if its launching register arrives late.
+     - medium
+     - Each gate's enable is launched from a register beside the gate,
+       decided one cycle ahead, and timed as a clock-gating check at the
+       gate's clock pin in func and capture.
+     - the sign-off's slack in func and capture at SS, and the classes of
+       the staging read, staging write and replay clock gates in
+       ``make margins``
+   * - P5
+     - A kit clock gate passes the clock when enable or test enable is
+       high, so no test-enable value stops a macro clock in shift. A shift
+       constraint written for quiet macros would hide real checks.
+     - medium
+     - The specification states what the macros see in each mode. The test
+       enable is on scan_en, so the macros see every shift edge as in
+       release 1.2, and the shift constraints time the macro pins on
+       scan_clk.
+     - the sign-off's shift-mode timing, and the scan shift simulation
+       through every chain of the 2.0 netlist (``tests/scan_shift.sh``)
+   * - P6
+     - Each read round supplies 8 bytes per active lane and the lanes take
+       5 bytes per cycle, so every macro is still read in 10 of 16 cycles
+       at x8, x4 and x2. The plan claimed larger read savings at narrower
+       widths.
+     - low
+     - The specification's table gives the same read saving at every width
+       from x2 to x16, and the write and replay savings that follow the
+       FLIT rate.
+     - the power at x8, x4 and with the FLIT input stalled of both
+       releases (``make power-windows``)
+   * - P7
+     - The drop-in promise covers the power grid and the bump map, but the
+       frozen table kept only ports, pins, pin order and outline, so a
+       moved strap or via on M8 or M9 would pass.
+     - low
+     - The frozen table also freezes V7, M8, V8, M9, V9 and the pads
+       against the final DEF of release 1.2.
+     - the frozen check of the sign-off of release 2.0
+       (signoff/txls_r2.toml)
+   * - P8
+     - The gates change no output, so an enable that opens more often than
+       needed passes every run of the locked testbench.
+     - low
+     - Each RAM wrapper asserts that every edge at the macro's clock pin
+       comes with a read or a write.
+     - the faults staging_read_gate_wide, staging_write_gate_wide and
+       replay_gate_wide of the sign-off of release 2.0, each failing on
+       the assertion (runs/rtl-3.rst)
+
 Review of release 1.0
 ---------------------
 
