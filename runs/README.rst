@@ -364,6 +364,17 @@ signoff-4 on), and the last column the utilization of the final layout.
      - 0
      - 3 spares used
      - 63.7%
+   * - `ci-9 <ci-9.rst>`_
+     - 46fc6d6, 05bcd42
+     - landing check of the folded sources; the first run stopped at an inconclusive proof against the RTL of 1.0, the second passed on its build (56 and 21 min)
+     - not read
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0
+     - 3 spares used
+     - 63.7%
    * - `rtl-2 <rtl-2.rst>`_
      - d44030b
      - bench, mutants and coverage of release 1.2 on the RTL (SIGNOFF PARTIAL, all five checks passing)
