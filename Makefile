@@ -15,6 +15,7 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/handoff.mk
 include flow/handoff_clocks.mk
+include flow/port_arrivals.mk
 include tools/equivalence.mk
 -include formal/Makefile.inc
 include tests/tests.mk
