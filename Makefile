@@ -16,6 +16,7 @@ include flow/flow.mk
 include flow/handoff.mk
 include flow/handoff_clocks.mk
 include flow/port_arrivals.mk
+include flow/recover.mk
 include tools/equivalence.mk
 -include formal/Makefile.inc
 include tests/tests.mk
