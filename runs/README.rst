@@ -386,3 +386,25 @@ signoff-4 on), and the last column the utilization of the final layout.
      - 0
      - frozen check passed
      - not read
+   * - `port-arrivals-1 <port-arrivals-1.rst>`_
+     - ffe4a60
+     - clock arrival at the port registers of release 1.2, func and capture at SS and FF (lane 237.8 ps, flit 274.2 ps at SS)
+     - no timing run
+     - no timing run
+     - no timing run
+     - no timing run
+     - layout of release 1.2
+     - layout of release 1.2
+     - layout of release 1.2
+     - 63.7%
+   * - `recover-1 <recover-1.rst>`_
+     - 0d39bf6
+     - threshold recovery tried on a copy of release 1.2 (trial 2), sign-off power 305.91 mW against 306.89 mW
+     - +25.0 / 0 (sign-off slack)
+     - +37.0 / 0 (the CRC path of 1.2, +37.3 there)
+     - (in the lane_clk figure)
+     - +13.7
+     - routing unchanged
+     - not run
+     - 7,897 cells moved to a higher threshold
+     - 63.7%
