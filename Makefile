@@ -17,6 +17,8 @@ include flow/r2.mk
 include flow/handoff.mk
 include flow/handoff_clocks.mk
 include flow/power.mk
+include flow/port_arrivals.mk
+include flow/recover.mk
 include tools/equivalence.mk
 -include formal/Makefile.inc
 include tests/tests.mk
