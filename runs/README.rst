@@ -397,7 +397,6 @@ signoff-4 on), and the last column the utilization of the final layout.
      - 0
      - frozen check passed
      - not read
-<<<<<<< HEAD
    * - `power-1 <power-1.rst>`_
      - f31ee4e
      - power of release 1.2 by group and type, no new layout: 306.89 mW at x16 (84.07 mW in the cells), 255.53 at x8, 246.37 at x4, 245.86 with the FLIT input stalled
@@ -431,8 +430,6 @@ signoff-4 on), and the last column the utilization of the final layout.
      - no layout
      - 70,497 synthesized
      - no layout
->>>>>>> h-rtl
-=======
    * - `port-arrivals-1 <port-arrivals-1.rst>`_
      - ffe4a60
      - clock arrival at the port registers of release 1.2, func and capture at SS and FF (lane 237.8 ps, flit 274.2 ps at SS)
