@@ -16,6 +16,7 @@ include flow/flow.mk
 include flow/r2.mk
 include flow/handoff.mk
 include flow/handoff_clocks.mk
+include flow/r2_handoff.mk
 include flow/power.mk
 include tools/equivalence.mk
 -include formal/Makefile.inc
