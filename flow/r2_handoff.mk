@@ -84,3 +84,28 @@ compare-views-bad: compare-views-inputs
 	$(call compare_views_case,arc_dropped,1,arc missing: $(COMPARE_VIEWS_CASE_PIN) from flit_clk setup_rising (late))
 	$(call compare_views_case,model_cut,2,compare_views: cannot compare)
 	@echo "compare-views-bad: every case ended as it must"
+
+# Mean clock arrival at the port registers of release 2.0 against the table of
+# release 1.2, read with the hand-off's extraction, which serves SS and FF alike
+# because the kit has one set of rules.
+R2_PORT_ARRIVALS = $(R2_BUILD)/port_arrivals
+
+.PHONY: r2-port-arrivals
+
+r2-port-arrivals: r2-handoff
+	@mkdir -p $(R2_PORT_ARRIVALS)/parasitics
+	ln -sf $(abspath $(R2_BUILD)/extract/txls.spef) $(R2_PORT_ARRIVALS)/parasitics/SS.spef
+	ln -sf $(abspath $(R2_BUILD)/extract/txls.spef) $(R2_PORT_ARRIVALS)/parasitics/FF.spef
+	$(MAKE) --no-print-directory -j2 port-arrivals PORT_ARRIVALS_DEF=$(R2_BUILD)/final.def \
+	  PORT_ARRIVALS_PARASITICS=$(R2_PORT_ARRIVALS)/parasitics PORT_ARRIVALS_WORK=$(R2_PORT_ARRIVALS) \
+	  PORT_ARRIVALS_REFERENCE=runs/port-arrivals-1.2.tsv
+
+# every hand-off check of release 2.0, each run even when another fails
+R2_HANDOFF_CHECKS = r2-check-views r2-handoff-clocks r2-compare-views r2-port-arrivals
+
+.PHONY: r2-handoff-checks
+
+r2-handoff-checks: r2-handoff
+	@status=0; for check in $(R2_HANDOFF_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { echo "r2-handoff-checks: $$check failed"; status=1; }; \
+	done; exit $$status
