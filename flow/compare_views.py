@@ -159,7 +159,7 @@ def rst_table(moves, counts, tolerances, corners):
     lines = []
     for (group, kind), row in summary_rows(moves):
         digits = 3 if kind == "capacitance" else 1
-        cells = [group, kind, str(row["count"])]
+        cells = [group, kind, f"{row['count']:,}"]
         for corner in ("slow", "fast"):
             for field in ("move", "first"):
                 value = row.get((corner, field))
@@ -170,8 +170,8 @@ def rst_table(moves, counts, tolerances, corners):
     text = textwrap.wrap(
         f"Written by make compare-views (flow/compare_views.py) from the models at "
         f"{', '.join(names[:-1]) + ' and ' if len(names) > 1 else ''}{names[-1]}: "
-        f"{moved_arcs} of {counts['arcs']} arc tables moved beyond {tolerances[0]:g} ps, and "
-        f"{len(moves) - moved_arcs} of {counts['pins']} pin capacitances beyond {tolerances[1]:g} fF. "
+        f"{moved_arcs:,} of {counts['arcs']:,} arc tables moved beyond {tolerances[0]:g} ps, and "
+        f"{len(moves) - moved_arcs:,} of {counts['pins']:,} pin capacitances beyond {tolerances[1]:g} fF. "
         f"Moves are in ps, and in fF for capacitance.", 78) + [""]
     if not lines:
         text.append("No port arc or pin capacitance moved beyond the tolerance.")
