@@ -395,3 +395,200 @@ For the chip's layout, release 1.2 changes the following, and nothing else:
   on the fixed layout). Of the 7,292 port arcs of the SS model, 7,259 agree
   with the timer within 2 ps and 33 are pessimistic by up to 23.2 ps, as in
   release 1.1.
+
+Release 2.0
+-----------
+
+Release 2.0 is a full-layer revision of release 1.2 that draws less power,
+mostly because each RAM's clock pin now passes a clock gate that opens only
+for a read or a write (Specification, Macro clock gates). It is a drop-in
+replacement. For the chip it changes the following, and nothing else:
+
+- Function, interface and test session are those of release 1.2. The RAM
+  clock gates change no output. In shift mode every RAM still sees every
+  scan_clk edge, and in capture mode a RAM sees the capture pulses in which
+  the enable register of its gate holds 1. The enable registers are scan
+  flops on the chains of their domain, so the pattern generator must take
+  the chains of the new netlist.
+- Outline, pins, pin order, the M8 and M9 grid and the bump sites are those
+  of release 1.2. The sign-off's frozen check of the configuration of 2.0
+  compares the final DEF with that of release 1.2 on ports, pins, pin order,
+  outline and the layers V7, M8, V8, M9, V9 and Pad. **Placeholder: the run
+  of this check on the final layout is still to come.**
+- Everything below the grid is built anew: placement, clock trees, routing
+  and the spare cells, which are carried as in release 1.1 and keep the names
+  ``spare_<cluster>_<kind>_<n>``. Instance and net names of the netlist are
+  new, so a chip-level script that names cells of release 1.2 must be
+  written again.
+- The views have the file names of release 1.0. ``make r2-handoff`` builds
+  them into build/r2/handoff/, ``make r2-check-views`` holds them to one
+  another and to the timer as for release 1.2, and ``make r2-handoff-clocks``
+  lists the clock pairs at the fast registers, with the test enables of the
+  clock gates kept and released.
+- The RAM clock gates have scan_en as their test enable, like the other
+  clock gates of the block. With the test enables kept, OpenROAD's timer
+  passes no rising edge of scan_clk through them (Views), so it leaves the
+  RAMs untimed in shift mode. A chip that times shift mode with this kit's
+  models must release those test enables as well.
+
+Timing models
+~~~~~~~~~~~~~
+
+The three timing models of release 2.0 are compared with those of release
+1.2 port by port and arc by arc (``make compare-views``,
+flow/compare_views.py). Both must hold the same ports, directions and arcs.
+Each table of an arc (delay, transition or constraint, rise and fall) is
+read at every point of the grid of release 1.2, the later model
+interpolated there, and the largest difference counts. An arc moves when
+that difference exceeds 2 ps, the agreement to which ``make check-views``
+holds the models to the timer, so a smaller move cannot be told from the
+error of the model itself. A pin capacitance moves when it changes by more
+than 0.9 fF, which changes the delay of the BUFx4_ASAP7_75t_R that the
+constraints assume at each input by at most 1.9 ps at SS. The first grid
+point (least transition and load) lies close to where the constraints'
+drivers and 5 fF loads put the ports, and the table gives the move there
+beside the largest one.
+
+The port budgets of the constraints are those of release 1.2, so a chip
+that closed against the budgets needs no change. A chip that closed against
+the models of release 1.2 must time its paths to the block again with
+these, because the port cells are placed and sized anew. Every moved arc,
+with its pin, table, corner and both figures, is listed in
+build/r2/compare_views/moves.csv, which ``make compare-views`` writes.
+
+**Placeholder: the table below comes from the first gated layout of release
+2.0 (runs/handoff-2.rst) and must be written again from the final layout
+with make compare-views-doc.** ``make compare-views`` fails while the table
+differs from the one that the views give.
+
+.. compare-views start
+
+Written by make compare-views (flow/compare_views.py) from the models at SS,
+TT and FF: 29,263 of 30,285 arc tables moved beyond 2 ps, and 2,850 of 5,688
+pin capacitances beyond 0.9 fF. Moves are in ps, and in fF for capacitance.
+
+============== =============== ====== ========== ============== ========== ==============
+ports          kind            moved  SS largest SS first point FF largest FF first point
+============== =============== ====== ========== ============== ========== ==============
+ack_nak        capacitance     3      +1.890                    +1.890
+ack_nak        hold            6      +27.9      +27.6          +15.6      +15.2
+ack_nak        setup           6      -33.7      -33.3          -17.7      -17.4
+ack_seq        capacitance     21     +2.007                    +2.007
+ack_seq        hold            60     +35.9      +35.5          +17.9      +17.4
+ack_seq        setup           60     -45.6      -45.5          -22.7      -22.5
+ack_valid      hold            6      +25.5      +25.4          +14.2      +14.1
+ack_valid      setup           6      -29.9      -29.7          -16.0      -15.8
+apb_clk        period          6      +53.0      +53.0          +32.2      +32.2
+apb_clk        pulse width     3      +21.2      +21.1          +8.1       +8.0
+apb_paddr      capacitance     6      +2.082                    +2.082
+apb_paddr      hold            47     -84.7      -84.7          -45.1      -45.1
+apb_paddr      setup           45     -61.9      -61.8          +40.8      +40.8
+apb_penable    capacitance     3      -6.617                    -6.617
+apb_penable    hold            6      +62.2      +61.8          +20.6      +20.5
+apb_penable    setup           6      +62.0      +60.6          +26.4      +24.8
+apb_prdata     capacitance     51     +7.329                    +7.329
+apb_prdata     clock to output 641    -195.8     +84.1          -235.5     +30.6
+apb_pready     capacitance     3      -3.813                    -3.813
+apb_pready     clock to output 24     -90.2      +60.0          -111.7     +24.7
+apb_psel       capacitance     3      -5.081                    -5.081
+apb_psel       hold            6      -63.1      -62.4          -21.7      -20.8
+apb_psel       setup           6      +119.3     +118.5         +48.4      +47.4
+apb_pslverr    capacitance     3      +13.498                   +13.498
+apb_pslverr    clock to output 24     +48.6      -11.7          +68.6      -13.8
+apb_pwdata     capacitance     39     +14.918                   +14.918
+apb_pwdata     hold            178    -100.5     -100.4         -45.2      -45.2
+apb_pwdata     setup           191    -185.6     -185.1         +73.0      +73.0
+apb_pwrite     capacitance     3      -7.899                    -7.899
+apb_pwrite     hold            6      -37.4      -35.4          -17.7      -14.8
+apb_pwrite     setup           6      +120.3     +116.3         +71.0      +66.3
+apb_rst_n      setup           9      -29.5      +9.1           -19.3      -6.5
+flit_clk       clock tree      11     +8.0       +8.0           +16.1      +16.1
+flit_clk       period          6      -3.6       -3.6           +37.7      +37.7
+flit_clk       pulse width     5      -5.8       -5.8           +5.7       +5.7
+flit_dlp_data  capacitance     9      +2.279                    +2.279
+flit_dlp_data  hold            280    +44.9      +28.5          +29.5      +18.2
+flit_dlp_data  setup           280    -55.6      -37.3          -33.3      -20.7
+flit_dlp_full  clock to output 24     +35.2      +35.2          +16.2      +16.1
+flit_dlp_ready clock to output 24     +205.5     +34.7          +47.2      +10.5
+flit_dlp_valid capacitance     3      +1.213                    +1.213
+flit_dlp_valid hold            6      +14.1      +13.8          +9.8       +9.8
+flit_dlp_valid setup           6      -19.0      -19.0          -12.2      -12.2
+flit_rst_n     setup           6      +98.9      +58.5          +49.6      +30.6
+flit_tlp_data  capacitance     1,725  -32.123                   -32.158
+flit_tlp_data  hold            5,540  +121.8     +119.1         +71.1      +55.8
+flit_tlp_data  setup           6,017  -213.7     -213.3         -91.0      -90.9
+flit_tlp_end   hold            6      +23.1      +22.9          +17.8      +17.6
+flit_tlp_end   setup           6      -20.2      -20.0          -15.0      -14.8
+flit_tlp_ready capacitance     3      -1.314                    -1.314
+flit_tlp_ready clock to output 24     +64.4      +64.4          +35.2      +35.1
+flit_tlp_valid capacitance     3      +1.907                    +1.907
+flit_tlp_valid hold            5      -6.3       -5.8           +4.2       +3.5
+flit_tlp_valid setup           6      +35.0      +35.0          +9.1       +9.0
+lane_clk       clock tree      12     +14.3      +14.2          +9.2       +9.0
+lane_clk       period          4      -47.0      -47.0
+lane_clk       pulse width     3      +4.8       +4.8           +5.8       +5.7
+lane_rst_n     capacitance     3      +0.920                    +0.943
+lane_rst_n     setup           6      +205.9     +168.5         +91.1      +74.0
+lane_tx_data   capacitance     825    +10.697                   +10.697
+lane_tx_data   clock to output 15,258 -238.5     -50.3          -197.1     +22.5
+lane_tx_idle   capacitance     12     -1.932                    -1.932
+lane_tx_idle   clock to output 380    -150.1     -14.1          -54.1      +9.0
+scan_clk       capacitance     3      +1.078                    +1.078
+scan_en        capacitance     3      +1.573                    +1.573
+scan_in        capacitance     48     +2.115                    +2.115
+scan_out       capacitance     78     -9.925                    -9.925
+============== =============== ====== ========== ============== ========== ==============
+
+.. compare-views end
+
+Port-register arrivals
+~~~~~~~~~~~~~~~~~~~~~~
+
+The port budgets count from the mean clock arrival at the port registers,
+and release 2.0 keeps that arrival within 10 ps of release 1.2 in each fast
+domain, mode and corner. The lane registers are the 656 that drive
+lane_tx_data and lane_tx_idle, and the flit registers the 1,084 that take a
+flit or ack input through its port buffer. Each register counts midway
+between its early and late arrival. Figures are in ps from the clock pin,
+those of release 1.2 from run port-arrivals-1 and those of release 2.0 from
+``make r2-port-arrivals``.
+
+======= ====== ====== ============ ============ ======
+mode    corner domain release 1.2  release 2.0  change
+======= ====== ====== ============ ============ ======
+func    SS     lane   237.8        **to come**
+func    SS     flit   274.2        **to come**
+func    FF     lane   155.2        **to come**
+func    FF     flit   173.8        **to come**
+capture SS     lane   237.8        **to come**
+capture SS     flit   274.2        **to come**
+capture FF     lane   155.2        **to come**
+capture FF     flit   173.8        **to come**
+======= ====== ====== ============ ============ ======
+
+**Placeholder: the figures of release 2.0 are those of the final layout and
+are still to come.** Shift mode is not compared, because its port budgets
+are 5 ns on scan_clk.
+
+Power by window
+~~~~~~~~~~~~~~~
+
+Power is counted as the sign-off counts it, on the final netlist at SS with
+the activity of the workload run, and the macros carry the specification's
+fixed figure of 12 mW per replay RAM and 3 mW per staging RAM on top of
+their own views. Both the RAM views and that figure are estimates. The
+sign-off's window is x16 traffic from 2,000 to 6,500 ns. The other windows
+are figures without a target (runs/power-1.rst).
+
+============ ============= ============= ============
+window       release 1.2   release 2.0   change
+============ ============= ============= ============
+x16          306.89 mW     **to come**
+x8           255.53 mW     **to come**
+x4           246.37 mW     **to come**
+FLIT stalled 245.86 mW     **to come**
+============ ============= ============= ============
+
+**Placeholder: the power of the final layout of release 2.0 is still to
+come.** The static drop of the grid follows the power, and the figures of
+Power above hold for release 1.2.
