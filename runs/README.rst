@@ -419,3 +419,14 @@ signoff-4 on), and the last column the utilization of the final layout.
      - no layout
      - 70,497 synthesized
      - no layout
+   * - `handoff-2 <handoff-2.rst>`_
+     - f5c7a07
+     - hand-off of the first gated layout of release 2.0 against release 1.2 (dry run): views built, check-views failed on one arc by 3.28 ps, 29,263 of 30,285 arc tables and 2,850 of 5,688 pin capacitances moved, port arrivals within 10 ps, clock pairs in both variants
+     - +78.3 (hand-off views, func and capture)
+     - +41.4
+     - +4307.4 (shift, test enables released)
+     - +1.5 (shift, released), +12.8 (func)
+     - no new layout
+     - not run
+     - not counted
+     - not read
