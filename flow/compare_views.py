@@ -82,8 +82,7 @@ def table_move(old, old_templates, new, new_templates):
 
 
 def group_of(pin):
-    base, index = split_bit(pin)
-    return base
+    return split_bit(pin)[0]
 
 
 def compare(corner, old, new, delay_tolerance, capacitance_tolerance, moves, counts):
