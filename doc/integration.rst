@@ -456,6 +456,10 @@ these, because the port cells are placed and sized anew. Every moved arc,
 with its pin, table, corner and both figures, is listed in
 build/r2/compare_views/moves.csv, which ``make compare-views`` writes.
 
+``make r2-check-views`` holds the SS model to the timer on the routed design
+as for the earlier releases. **Placeholder: its count of port arcs that
+agree within 2 ps on the final layout is still to come.**
+
 **Placeholder: the table below comes from the first gated layout of release
 2.0 (runs/handoff-2.rst) and must be written again from the final layout
 with make compare-views-doc.** ``make compare-views`` fails while the table
