@@ -22,6 +22,15 @@ r2-handoff-clocks: r2-handoff
 	$(R2_MAKE) $(R2_HANDOFF_VARS) $(R2_HANDOFF_CLOCKS_VARS) handoff-clocks HANDOFF_CLOCKS_WORK=$(R2_BUILD)/handoff_clocks_released \
 	  HANDOFF_CLOCKS_TEST_ENABLES=released
 
+# the same pairs on the hand-off of release 1.2, to set beside those of 2.0
+.PHONY: eco2-handoff-clocks
+
+eco2-handoff-clocks: eco2-handoff
+	$(MAKE) --no-print-directory $(R2_HANDOFF_CLOCKS_VARS) handoff-clocks HANDOFF_CLOCKS_DIR=$(ECO2_BUILD)/handoff \
+	  HANDOFF_CLOCKS_WORK=$(ECO2_BUILD)/handoff_clocks
+	$(MAKE) --no-print-directory $(R2_HANDOFF_CLOCKS_VARS) handoff-clocks HANDOFF_CLOCKS_DIR=$(ECO2_BUILD)/handoff \
+	  HANDOFF_CLOCKS_WORK=$(ECO2_BUILD)/handoff_clocks_released HANDOFF_CLOCKS_TEST_ENABLES=released
+
 # The timing models of release 2.0 against those of release 1.2, arc by arc and
 # pin by pin. Moves within 2 ps are below what the models resolve (check-views
 # holds their port arcs to the timer within 2 ps), and 0.9 fF moves the
