@@ -1,13 +1,13 @@
 handoff-2: the hand-off of release 2.0 against release 1.2, a dry run
 =====================================================================
 
-The hand-off targets of release 2.0 were run on the first layout of 2.0
-with the macro clock gates (commit 67d091a, final DEF SHA-256
-6df92bd2...), copied into build/r2 and run with the targets of commit f5c7a07, to show that they run
-and how long they take before the final layout comes. The release 1.2 side
-is the hand-off of its signed-off layout (final DEF 648d2280...), whose
-files still match the checksums of its README.txt. Four threads at most
-were used, beside other work on the machine.
+The hand-off targets of release 2.0 were run on the first layout of 2.0 with
+the macro clock gates (commit 67d091a, final DEF SHA-256 6df92bd2...),
+copied into build/r2 and run with the targets of commit f5c7a07, to show
+that they run and how long they take before the final layout comes. The
+release 1.2 side is the hand-off of its signed-off layout (final DEF
+648d2280...), whose files still match the checksums of its README.txt. Four
+threads at most were used, beside other work on the machine.
 
 =================== =========== ==========================================
 target              time        result
@@ -26,6 +26,8 @@ r2-port-arrivals    3 min 37 s  passed, every mean within 10 ps of
                                 release 1.2
 r2-handoff-clocks   14 min 41 s passed in both variants, two sessions of
                                 two threads at a time
+handoff-clocks on   11 min 45 s passed in both variants
+release 1.2
 =================== =========== ==========================================
 
 The extraction of the hand-off equals the sign-off's own on this layout
@@ -97,30 +99,53 @@ lane domain keeps only 0.3 ps at SS and 0.5 ps at FF, against +3.7 ps and
 Clock pairs
 -----------
 
-With the test enables kept, the pairs are those of release 1.1 except that
-the staging RAMs have no clock in shift mode: their clock now passes a gate
-whose test enable is scan_en, which the timer treats as the other
-scan-enabled gates. func and capture give +78.3 ps setup on the lane tree,
-+41.4 ps on the flit tree, +105.7 and +152.4 ps at the staging RAMs, and
-hold of at least +12.8 ps. With the test enables released, every register
-and RAM is timed in shift mode:
+The same pairs were listed on the hand-off of release 1.2, read from the
+main build, in 11 min 45 s for both variants (the commands of ``make
+eco2-handoff-clocks``). Its pairs and figures are those of release 1.1 in
+the integration notes. Setup at SS and hold at FF, in ps:
+
+===== ============ ======== ======== ========= ========== ======== =========
+mode  registers    launch   capture  setup 1.2 setup here hold 1.2 hold here
+===== ============ ======== ======== ========= ========== ======== =========
+func  lane tree    lane_clk lane_clk +28.8     +78.3      +13.7    +14.3
+func  flit tree    flit_clk flit_clk +37.3     +41.4      +13.8    +12.8
+func  staging RAMs flit_clk flit_clk +236.2    +152.4     +26.3    +23.8
+func  staging RAMs lane_clk lane_clk +83.0     +105.7     +16.8    +24.1
+shift lane tree    scan_clk scan_clk +9135.2   +9173.3    +15.1    +14.9
+shift flit tree    scan_clk scan_clk +8791.5   +8810.8    +16.1    +15.0
+shift staging RAMs scan_clk scan_clk +8966.2   none       +16.8    none
+===== ============ ======== ======== ========= ========== ======== =========
+
+With the test enables kept, the staging RAMs of this layout have no clock
+in shift mode: their clock now passes a gate whose test enable is scan_en,
+which the timer treats as the other scan-enabled gates. The path from
+scan_clk to the staging RAMs in capture mode (16 ends, +3979.1 ps in release
+1.2) is gone as well. With the test enables released, every register and
+RAM is timed in shift mode:
 
 .. code-block:: text
 
+   release 1.2
+   shift    lane_tree        scan_clk  scan_clk  13327       +4259.4  13327      +13.7
+   shift    flit_tree        scan_clk  scan_clk  20265       +4234.0  20265      +13.8
+   shift    staging_macros   scan_clk  scan_clk  1248        +8966.2  1248       +16.8
+   this layout
    shift    lane_tree        scan_clk  scan_clk  13375       +4309.8  13375      +14.3
    shift    flit_tree        scan_clk  scan_clk  20325       +4307.4  20325      +1.5
    shift    staging_macros   scan_clk  scan_clk  1248        +8882.4  1248       +23.8
 
 The flit tree's +1.5 ps at FF is the port path from flit_tlp_data[537] to
-the D pin of u_assembler.u_tlp_skid.spare_data[537], against +13.5 ps in
-release 1.0.
+the D pin of u_assembler.u_tlp_skid.spare_data[537], against +13.8 ps in
+release 1.2. It holds, but with little to spare.
 
 Not run or not checked
 ----------------------
 
-- ``make eco2-handoff`` and ``make r2-compare-views`` were not run, because
-  they would build release 1.2 in this build. compare-views read the hand-off
-  of release 1.2 from the main build through COMPARE_VIEWS_OLD.
+- ``make eco2-handoff``, ``make r2-compare-views``, ``make
+  eco2-handoff-clocks`` and ``make r2-handoff-checks`` were not run, because
+  they would build release 1.2 in this build. compare-views and the clock
+  pairs of release 1.2 read its hand-off from the main build through
+  COMPARE_VIEWS_OLD and HANDOFF_CLOCKS_DIR, with the same commands.
 - The frozen check, power and the sign-off's timing were not run on this
   layout. The power of this layout, 285.33 mW on the sign-off's window, was
   read from the sign-off power run in the build of that layout and is not a
