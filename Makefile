@@ -81,9 +81,9 @@ R2_OWN_CHECKS = check-floorplan check-floorplan-spares-bad check-flow check-cloc
   four-state check-spares check-spares-bad check-bumps
 R2_CHECK_VARS = CHECK_FLOORPLAN_DEF=$(R2_BUILD)/final.def CHECK_VT_LIMIT=6.8 SPARES_DEF=$(R2_BUILD)/final.def
 R2_TOP_CHECKS = eco-release eco-release-bad eco2-release eco2-release-bad eco2-final-check eco2-final-check-bad \
-  fold-check fold-check-bad
+  fold-check fold-check-bad r2-handoff-checks
 
-signoff: r2-gds eco2-final-check
+signoff: r2-gds eco2-final-check r2-handoff eco2-handoff
 	@status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(R2_TOP_CHECKS); do \

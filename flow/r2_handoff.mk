@@ -98,15 +98,14 @@ compare-views-bad: compare-views-inputs
 # release 1.2, read with the hand-off's extraction, which serves SS and FF alike
 # because the kit has one set of rules.
 R2_PORT_ARRIVALS = $(R2_BUILD)/port_arrivals
+# the parasitics of the last sign-off run of release 2.0, one file for each corner as for release 1.2
+R2_PORT_ARRIVALS_PARASITICS ?= build/signoff/txls-r2/parasitics
 
 .PHONY: r2-port-arrivals
 
-r2-port-arrivals: r2-handoff
-	@mkdir -p $(R2_PORT_ARRIVALS)/parasitics
-	ln -sf $(abspath $(R2_BUILD)/extract/txls.spef) $(R2_PORT_ARRIVALS)/parasitics/SS.spef
-	ln -sf $(abspath $(R2_BUILD)/extract/txls.spef) $(R2_PORT_ARRIVALS)/parasitics/FF.spef
+r2-port-arrivals: r2-final
 	$(MAKE) --no-print-directory -j2 port-arrivals PORT_ARRIVALS_DEF=$(R2_BUILD)/final.def \
-	  PORT_ARRIVALS_PARASITICS=$(R2_PORT_ARRIVALS)/parasitics PORT_ARRIVALS_WORK=$(R2_PORT_ARRIVALS) \
+	  PORT_ARRIVALS_PARASITICS=$(R2_PORT_ARRIVALS_PARASITICS) PORT_ARRIVALS_WORK=$(R2_PORT_ARRIVALS) \
 	  PORT_ARRIVALS_REFERENCE=runs/port-arrivals-1.2.tsv
 
 # every hand-off check of release 2.0, each run even when another fails
