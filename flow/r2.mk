@@ -65,8 +65,10 @@ ifeq ($(TXLS_CONFIG),$(R2_CONFIG))
 $(eval $(call input_stamp,r2_floorplan,$(R2_CONFIG),))
 $(eval $(call input_stamp,r2_place,$(R2_CONFIG) flow/r2/place.tcl,))
 $(eval $(call input_stamp,r2_cts,$(R2_CONFIG) flow/r2/post_cts.tcl eco/spares.tcl,$(TXLS_CTS_ARGS)))
+$(eval $(call input_stamp,r2_route,$(R2_CONFIG) flow/r2/route.tcl,))
 
 $(TXLS_BUILD)/floorplan.def: $(TXLS_STAMPS)/r2_floorplan.sha256
 $(TXLS_BUILD)/place.def: $(TXLS_STAMPS)/r2_place.sha256
 $(TXLS_BUILD)/cts.def: $(TXLS_STAMPS)/r2_cts.sha256
+$(TXLS_BUILD)/route.def: $(TXLS_STAMPS)/r2_route.sha256
 endif

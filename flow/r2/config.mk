@@ -16,3 +16,6 @@ export TXLS_MACRO_CLOCK_GATES = 36
 # Spare cells join the built tree's leaf nets ahead of the repair, which then
 # legalizes them with the rest.
 export POST_CTS_TCL = $(TXLS_ROOT)/flow/r2/post_cts.tcl
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(TXLS_ROOT)/flow/r2/route.tcl

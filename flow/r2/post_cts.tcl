@@ -3,4 +3,51 @@ set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 # spare cells
 source [file join [file dirname $flow_dir] eco spares.tcl]
 
+# Repairs from here on keep every cell's threshold. An SLVT cell draws about
+# half as much internal power again as its RVT twin, and the repairs after the
+# tree had doubled the SLVT share. The setting is made in the hook, because
+# the floorplan and placement steps read it too and would place differently.
+set ::env(SKIP_VT_SWAP) 1
 source [file join $flow_dir post_cts.tcl]
+
+# test nets
+# The functional constraints hold test_mode and scan_en by case analysis, which
+# hides the slew on their nets from every repair, and the scan enable tree is
+# dont_touch. The sign-off limits that slew in every mode, so these nets are
+# repaired here with both lifted. Routing added up to 12% to the slew of the
+# scan enable leaves whose macro clock gates were moved to the macros, so the
+# repair keeps 30% in hand.
+set test_cells [get_cells -quiet {scan_en_buffer_* u_*_sync.u_mode_inverter}]
+unset_dont_touch $test_cells
+unset_case_analysis [get_ports {test_mode scan_en}]
+estimate_parasitics -placement
+repair_design -slew_margin 30
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+
+# The placement hook moves the macro clock gates and their enable registers to
+# the macros after the scan enable leaves were formed, so a few leaves span the
+# die and stay over the limit at their BUFx4. Each leaf wider than 60 um gets a
+# BUFx12f, the cell of the tree's upper levels.
+set wide [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+set widened 0
+foreach inst [get_cells -quiet scan_en_buffer_*] {
+  set inst [sta::sta_to_db_inst $inst]
+  set net [[$inst findITerm Y] getNet]
+  set xs {}
+  set ys {}
+  foreach term [$net getITerms] {
+    set box [[$term getInst] getBBox]
+    lappend xs [$box xMin]
+    lappend ys [$box yMin]
+  }
+  set span [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+  if { $span > 60 && [[$inst getMaster] getName] ne [$wide getName] } {
+    $inst swapMaster $wide
+    incr widened
+  }
+}
+puts "test nets: $widened scan enable leaves over 60 um widened"
+set_dont_touch [get_cells -quiet {scan_en_buffer_* u_*_sync.u_mode_inverter}]
+detailed_placement
+check_placement

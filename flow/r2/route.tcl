@@ -1,0 +1,4 @@
+source [file join [file dirname [file dirname [file normalize [info script]]]] route.tcl]
+
+# the repair after global routing keeps every cell's threshold, as after the tree
+set ::env(SKIP_VT_SWAP) 1
