@@ -27,8 +27,9 @@ set_case_analysis 0 [get_ports {test_mode scan_en}]
 # The placement hook moves the macro clock gates and their enable registers to
 # the macros after the scan enable leaves were formed, so a few leaves span the
 # die and stay over the limit at their BUFx4. Each leaf wider than 60 um gets a
-# BUFx12f, the cell of the tree's upper levels.
-set wide [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+# BUFx8, which drives twice as hard for 0.3 fF more on the net above it (a
+# BUFx12f there took that net over the limit instead).
+set wide [[ord::get_db] findMaster BUFx8_ASAP7_75t_R]
 set widened 0
 foreach inst [get_cells -quiet scan_en_buffer_*] {
   set inst [sta::sta_to_db_inst $inst]
