@@ -386,7 +386,6 @@ signoff-4 on), and the last column the utilization of the final layout.
      - 0
      - frozen check passed
      - not read
-<<<<<<< HEAD
    * - `power-1 <power-1.rst>`_
      - f31ee4e
      - power of release 1.2 by group and type, no new layout: 306.89 mW at x16 (84.07 mW in the cells), 255.53 at x8, 246.37 at x4, 245.86 with the FLIT input stalled
@@ -409,7 +408,6 @@ signoff-4 on), and the last column the utilization of the final layout.
      - 0
      - 96,768 logic cells, 1,276 spares
      - 64.0%
-=======
    * - `rtl-3 <rtl-3.rst>`_
      - fa44002
      - macro clock gates of release 2.0 on the RTL: bench, mutants and coverage passing (SIGNOFF PARTIAL), the faults of 2.0, synthesis keeping all 36 enable registers
@@ -421,4 +419,3 @@ signoff-4 on), and the last column the utilization of the final layout.
      - no layout
      - 70,497 synthesized
      - no layout
->>>>>>> h-rtl
