@@ -46,6 +46,11 @@ foreach inst [get_cells -quiet scan_en_buffer_*] {
   if { $span > 60 && [[$inst getMaster] getName] ne [$wide getName] } {
     $inst swapMaster $wide
     incr widened
+    # the buffer above takes the larger input
+    set above [[[$inst findITerm A] getNet] getFirstOutput]
+    if { $above ne "NULL" && [[[$above getInst] getMaster] getName] eq "BUFx12f_ASAP7_75t_R" } {
+      [$above getInst] swapMaster [[ord::get_db] findMaster BUFx16f_ASAP7_75t_R]
+    }
   }
 }
 puts "test nets: $widened scan enable leaves over 60 um widened"
