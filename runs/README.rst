@@ -419,3 +419,14 @@ signoff-4 on), and the last column the utilization of the final layout.
      - no layout
      - 70,497 synthesized
      - no layout
+   * - `r2-close-1 <r2-close-1.rst>`_
+     - 288ad6d
+     - final (routed, ECO) of release 2.0 with the macro clock gates, thresholds kept after the tree: 284.33 mW against the 276 mW goal, SLVT 6.5%, electrical and frozen checks passed
+     - +33.8 (sign-off, func SS, all clocks)
+     - +17.7 / 0 (flow's own extraction)
+     - not read
+     - +7.4 (sign-off, shift FF)
+     - not read
+     - 0
+     - 97,394 logic cells
+     - 64.7%
