@@ -17,9 +17,9 @@ def main():
     args = parser.parse_args()
 
     text = Path(args.release).read_text()
-    include = re.search(r"^include = \[.*\]$", text, re.M)
+    include = re.search(r"^include = \[[^]]*\]$", text, re.M)
     if not include or f'"{SIGNOFF_WINDOW}"' not in include[0]:
-        sys.exit(f"power_config: {args.release} does not include {SIGNOFF_WINDOW} on its include line")
+        sys.exit(f"power_config: {args.release} does not include {SIGNOFF_WINDOW} in its include list")
     if "[power]" in text:
         sys.exit(f"power_config: {args.release} has a [power] table of its own")
 
