@@ -78,9 +78,9 @@ R2_GATE_PATTERN = u_(fifo|replay)\.g_ram\\\[[0-9]+\\\]\.u_ram\.u_(read_gate|writ
 
 .PHONY: r2-picture
 
-r2-picture: $(R2_BUILD)/floorplan.png
+r2-picture: $(R2_BUILD)/floorplan_gates.png
 
-$(R2_BUILD)/floorplan.png: $(R2_BUILD)/final.def flow/unit_picture.py
+$(R2_BUILD)/floorplan_gates.png: $(R2_BUILD)/final.def flow/unit_picture.py
 	$(or $(PYTHON_EXE),python3) flow/unit_picture.py --def $< --lef $(TXLS_LEFS) --out $@ --ring-each \
 	  --mark $$(grep -oE '^ +- $(R2_GATE_PATTERN) ' $< | awk '{ gsub(/\\/, "", $$2); print $$2 }') \
 	  --mark-label "macro clock gates of release 2.0" > $@.log
