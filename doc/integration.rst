@@ -413,8 +413,8 @@ replacement. For the chip it changes the following, and nothing else:
 - Outline, pins, pin order, the M8 and M9 grid and the bump sites are those
   of release 1.2. The sign-off's frozen check of the configuration of 2.0
   compares the final DEF with that of release 1.2 on ports, pins, pin order,
-  outline and the layers V7, M8, V8, M9, V9 and Pad. **Placeholder: the run
-  of this check on the final layout is still to come.**
+  outline and the layers V7, M8, V8, M9, V9 and Pad, and found no change in
+  any of them on the final layout (runs/signoff-9.rst).
 - Everything below the grid is built anew: placement, clock trees, routing
   and the spare cells, which are carried as in release 1.1 and keep the names
   ``spare_<cluster>_<kind>_<n>``. Instance and net names of the netlist are
@@ -457,90 +457,88 @@ with its pin, table, corner and both figures, is listed in
 build/r2/compare_views/moves.csv, which ``make compare-views`` writes.
 
 ``make r2-check-views`` holds the SS model to the timer on the routed design
-as for the earlier releases. **Placeholder: its count of port arcs that
-agree within 2 ps on the final layout is still to come.**
+as for the earlier releases. On the final layout 7,259 of the 7,292 port
+arcs agree within 2 ps, no arc is optimistic by more than 0.44 ps, and 33
+are pessimistic by up to 12.6 ps (flit_dlp_data[7] rise hold).
 
-**Placeholder: the table below comes from the first gated layout of release
-2.0 (runs/handoff-2.rst) and must be written again from the final layout
-with make compare-views-doc.** ``make compare-views`` fails while the table
-differs from the one that the views give.
+The table below is written by ``make compare-views-doc`` from the views of
+the final layout, and ``make compare-views`` fails while it differs from the
+one that the views give.
 
 .. compare-views start
 
 Written by make compare-views (flow/compare_views.py) from the models at SS,
-TT and FF: 29,263 of 30,285 arc tables moved beyond 2 ps, and 2,850 of 5,688
+TT and FF: 29,263 of 30,285 arc tables moved beyond 2 ps, and 2,871 of 5,688
 pin capacitances beyond 0.9 fF. Moves are in ps, and in fF for capacitance.
 
 ============== =============== ====== ========== ============== ========== ==============
 ports          kind            moved  SS largest SS first point FF largest FF first point
 ============== =============== ====== ========== ============== ========== ==============
-ack_nak        capacitance     3      +1.890                    +1.890
-ack_nak        hold            6      +27.9      +27.6          +15.6      +15.2
-ack_nak        setup           6      -33.7      -33.3          -17.7      -17.4
-ack_seq        capacitance     21     +2.007                    +2.007
-ack_seq        hold            60     +35.9      +35.5          +17.9      +17.4
-ack_seq        setup           60     -45.6      -45.5          -22.7      -22.5
-ack_valid      hold            6      +25.5      +25.4          +14.2      +14.1
-ack_valid      setup           6      -29.9      -29.7          -16.0      -15.8
-apb_clk        period          6      +53.0      +53.0          +32.2      +32.2
-apb_clk        pulse width     3      +21.2      +21.1          +8.1       +8.0
-apb_paddr      capacitance     6      +2.082                    +2.082
-apb_paddr      hold            47     -84.7      -84.7          -45.1      -45.1
-apb_paddr      setup           45     -61.9      -61.8          +40.8      +40.8
-apb_penable    capacitance     3      -6.617                    -6.617
-apb_penable    hold            6      +62.2      +61.8          +20.6      +20.5
-apb_penable    setup           6      +62.0      +60.6          +26.4      +24.8
-apb_prdata     capacitance     51     +7.329                    +7.329
-apb_prdata     clock to output 641    -195.8     +84.1          -235.5     +30.6
-apb_pready     capacitance     3      -3.813                    -3.813
-apb_pready     clock to output 24     -90.2      +60.0          -111.7     +24.7
-apb_psel       capacitance     3      -5.081                    -5.081
-apb_psel       hold            6      -63.1      -62.4          -21.7      -20.8
-apb_psel       setup           6      +119.3     +118.5         +48.4      +47.4
-apb_pslverr    capacitance     3      +13.498                   +13.498
-apb_pslverr    clock to output 24     +48.6      -11.7          +68.6      -13.8
-apb_pwdata     capacitance     39     +14.918                   +14.918
-apb_pwdata     hold            178    -100.5     -100.4         -45.2      -45.2
-apb_pwdata     setup           191    -185.6     -185.1         +73.0      +73.0
-apb_pwrite     capacitance     3      -7.899                    -7.899
-apb_pwrite     hold            6      -37.4      -35.4          -17.7      -14.8
-apb_pwrite     setup           6      +120.3     +116.3         +71.0      +66.3
-apb_rst_n      setup           9      -29.5      +9.1           -19.3      -6.5
-flit_clk       clock tree      11     +8.0       +8.0           +16.1      +16.1
-flit_clk       period          6      -3.6       -3.6           +37.7      +37.7
-flit_clk       pulse width     5      -5.8       -5.8           +5.7       +5.7
-flit_dlp_data  capacitance     9      +2.279                    +2.279
-flit_dlp_data  hold            280    +44.9      +28.5          +29.5      +18.2
-flit_dlp_data  setup           280    -55.6      -37.3          -33.3      -20.7
-flit_dlp_full  clock to output 24     +35.2      +35.2          +16.2      +16.1
-flit_dlp_ready clock to output 24     +205.5     +34.7          +47.2      +10.5
-flit_dlp_valid capacitance     3      +1.213                    +1.213
-flit_dlp_valid hold            6      +14.1      +13.8          +9.8       +9.8
-flit_dlp_valid setup           6      -19.0      -19.0          -12.2      -12.2
-flit_rst_n     setup           6      +98.9      +58.5          +49.6      +30.6
-flit_tlp_data  capacitance     1,725  -32.123                   -32.158
-flit_tlp_data  hold            5,540  +121.8     +119.1         +71.1      +55.8
-flit_tlp_data  setup           6,017  -213.7     -213.3         -91.0      -90.9
-flit_tlp_end   hold            6      +23.1      +22.9          +17.8      +17.6
-flit_tlp_end   setup           6      -20.2      -20.0          -15.0      -14.8
-flit_tlp_ready capacitance     3      -1.314                    -1.314
-flit_tlp_ready clock to output 24     +64.4      +64.4          +35.2      +35.1
-flit_tlp_valid capacitance     3      +1.907                    +1.907
-flit_tlp_valid hold            5      -6.3       -5.8           +4.2       +3.5
-flit_tlp_valid setup           6      +35.0      +35.0          +9.1       +9.0
-lane_clk       clock tree      12     +14.3      +14.2          +9.2       +9.0
-lane_clk       period          4      -47.0      -47.0
-lane_clk       pulse width     3      +4.8       +4.8           +5.8       +5.7
-lane_rst_n     capacitance     3      +0.920                    +0.943
-lane_rst_n     setup           6      +205.9     +168.5         +91.1      +74.0
-lane_tx_data   capacitance     825    +10.697                   +10.697
-lane_tx_data   clock to output 15,258 -238.5     -50.3          -197.1     +22.5
-lane_tx_idle   capacitance     12     -1.932                    -1.932
-lane_tx_idle   clock to output 380    -150.1     -14.1          -54.1      +9.0
-scan_clk       capacitance     3      +1.078                    +1.078
-scan_en        capacitance     3      +1.573                    +1.573
-scan_in        capacitance     48     +2.115                    +2.115
-scan_out       capacitance     78     -9.925                    -9.925
+ack_nak        hold            6      -39.4      -22.4          -18.7      -6.9
+ack_nak        setup           6      +40.8      +22.1          +19.9      +6.9
+ack_seq        capacitance     9      +2.054                    +2.054
+ack_seq        hold            52     -40.3      -24.1          -19.9      -8.9
+ack_seq        setup           48     +43.0      +25.2          +21.6      +9.5
+ack_valid      hold            6      -12.5      -12.5          -3.8       -3.8
+ack_valid      setup           6      +13.0      +12.9          +3.9       +3.9
+apb_clk        clock tree      3                                -2.6       -2.6
+apb_clk        period          6      +49.3      +49.3          +28.8      +28.8
+apb_clk        pulse width     3      +21.1      +21.0          +7.9       +7.8
+apb_paddr      capacitance     6      +3.041                    +3.041
+apb_paddr      hold            47     -85.7      -85.7          -46.9      -46.9
+apb_paddr      setup           44     +70.0      +70.0          +48.0      +48.0
+apb_penable    capacitance     3      -6.711                    -6.711
+apb_penable    hold            6      +74.9      +74.5          +24.6      +24.4
+apb_penable    setup           5      -34.4      -34.0          +14.6      +13.0
+apb_prdata     capacitance     51     -6.320                    -6.320
+apb_prdata     clock to output 636    -228.7     +63.2          -282.1     +21.9
+apb_pready     capacitance     3      -3.827                    -3.827
+apb_pready     clock to output 24     -84.7      +80.1          -105.2     +32.2
+apb_psel       capacitance     3      -4.725                    -4.725
+apb_psel       hold            6      -43.1      -42.4          -12.6      -11.7
+apb_psel       setup           6      +83.3      +82.5          +33.2      +32.1
+apb_pslverr    capacitance     3      +10.131                   +10.131
+apb_pslverr    clock to output 24     -18.3      -16.2          -25.1      -12.9
+apb_pwdata     capacitance     39     +14.759                   +14.759
+apb_pwdata     hold            180    -90.0      -90.0          -45.1      -45.1
+apb_pwdata     setup           190    -197.9     -197.3         +79.3      +79.2
+apb_pwrite     capacitance     3      -6.584                    -6.583
+apb_pwrite     hold            6      -23.2      -21.9          -12.2      -10.2
+apb_pwrite     setup           6      +88.4      +84.9          +54.2      +50.1
+apb_rst_n      setup           9      -40.8      -16.1          -26.5      -13.7
+flit_clk       clock tree      9      +2.4       +2.4           +10.4      +10.4
+flit_clk       period          6      +3.7       +3.7           +6.6       +6.6
+flit_clk       pulse width     5      -5.9       -5.9           +5.5       +5.5
+flit_dlp_data  capacitance     15     +3.239                    +3.239
+flit_dlp_data  hold            288    -60.2      -47.9          -27.6      -16.6
+flit_dlp_data  setup           282    -60.3      +52.4          -35.6      +25.6
+flit_dlp_full  clock to output 24     +36.1      +36.1          -20.5      +16.8
+flit_dlp_ready clock to output 24     +204.9     +56.1          +46.5      +19.8
+flit_dlp_valid hold            6      -35.4      -34.0          -10.6      -9.9
+flit_dlp_valid setup           6      -10.6      -10.0          -12.7      -12.5
+flit_rst_n     setup           6      -31.8      -30.9          -19.3      -18.9
+flit_tlp_data  capacitance     1,713  -32.038                   -32.073
+flit_tlp_data  hold            5,614  -158.6     -121.7         -73.4      +53.3
+flit_tlp_data  setup           5,890  -212.0     -211.6         +93.8      -88.0
+flit_tlp_end   capacitance     3      +1.520                    +1.520
+flit_tlp_end   hold            6      +32.2      +31.9          +20.1      +19.6
+flit_tlp_end   setup           6      -7.6       -7.3           -9.1       -8.7
+flit_tlp_ready clock to output 24     +100.7     +67.2          +41.1      +34.5
+flit_tlp_valid capacitance     3      +1.427                    +1.427
+flit_tlp_valid hold            6      -34.1      -33.8          -15.4      -15.4
+flit_tlp_valid setup           6      +64.8      +64.7          +18.8      +18.8
+lane_clk       clock tree      12     +15.7      +15.6          +13.6      +13.5
+lane_clk       period          4      -53.5      -53.5
+lane_clk       pulse width     3      +5.0       +5.0           +4.8       +4.7
+lane_rst_n     setup           6      +129.1     +92.5          +57.5      +40.6
+lane_tx_data   capacitance     858    +10.846                   +10.846
+lane_tx_data   clock to output 15,321 -269.4     -49.4          -292.6     -21.4
+lane_tx_idle   capacitance     15     +3.131                    +3.131
+lane_tx_idle   clock to output 384    -153.0     -10.8          -57.6      +10.0
+scan_clk       capacitance     3      +1.091                    +1.091
+scan_en        capacitance     3      +1.408                    +1.408
+scan_in        capacitance     45     +2.022                    +2.022
+scan_out       capacitance     93     +23.370                   +23.370
 ============== =============== ====== ========== ============== ========== ==============
 
 .. compare-views end
@@ -560,18 +558,22 @@ those of release 1.2 from run port-arrivals-1 and those of release 2.0 from
 ======= ====== ====== ============ ============ ======
 mode    corner domain release 1.2  release 2.0  change
 ======= ====== ====== ============ ============ ======
-func    SS     lane   237.8        **to come**
-func    SS     flit   274.2        **to come**
-func    FF     lane   155.2        **to come**
-func    FF     flit   173.8        **to come**
-capture SS     lane   237.8        **to come**
-capture SS     flit   274.2        **to come**
-capture FF     lane   155.2        **to come**
-capture FF     flit   173.8        **to come**
+func    SS     lane   237.8        248.3        +10.5
+func    SS     flit   274.2        276.9        +2.7
+func    FF     lane   155.2        165.3        +10.1
+func    FF     flit   173.8        179.5        +5.7
+capture SS     lane   237.8        248.3        +10.5
+capture SS     flit   274.2        276.9        +2.7
+capture FF     lane   155.2        165.3        +10.1
+capture FF     flit   173.8        179.5        +5.7
 ======= ====== ====== ============ ============ ======
 
-**Placeholder: the figures of release 2.0 are those of the final layout and
-are still to come.** Shift mode is not compared, because its port budgets
+The figures of release 2.0 come from the final layout with the parasitics
+of its sign-off run (runs/signoff-9.rst). The lane registers miss the 10 ps
+bound by 0.5 ps at SS and 0.1 ps at FF, because the lane tree runs through
+the staging read clock gates and came out about 10 ps longer, so a chip that
+closed lane_tx_data against release 1.2 loses that much of the PHY's setup
+margin (tb/pending). Shift mode is not compared, because its port budgets
 are 5 ns on scan_clk.
 
 Power by window
@@ -582,17 +584,17 @@ the activity of the workload run, and the macros carry the specification's
 fixed figure of 12 mW per replay RAM and 3 mW per staging RAM on top of
 their own views. Both the RAM views and that figure are estimates. The
 sign-off's window is x16 traffic from 2,000 to 6,500 ns. The other windows
-are figures without a target (runs/power-1.rst).
+are figures without a target (runs/power-1.rst, runs/power-2.rst).
 
 ============ ============= ============= ============
 window       release 1.2   release 2.0   change
 ============ ============= ============= ============
-x16          306.89 mW     **to come**
-x8           255.53 mW     **to come**
-x4           246.37 mW     **to come**
-FLIT stalled 245.86 mW     **to come**
+x16          306.89 mW     284.33 mW     -22.56 mW
+x8           255.53 mW     199.49 mW     -56.04 mW
+x4           246.37 mW     174.51 mW     -71.86 mW
+FLIT stalled 245.86 mW     123.47 mW     -122.39 mW
 ============ ============= ============= ============
 
-**Placeholder: the power of the final layout of release 2.0 is still to
-come.** The static drop of the grid follows the power, and the figures of
+The figures of release 2.0 are those of runs/power-2.rst, and miss the goal
+of 276 mW at x16. The static drop of the grid follows the power, and the figures of
 Power above hold for release 1.2.
