@@ -327,8 +327,9 @@ the budgets.
        any change, and the cells must give at least 8 mW net of the new
        gates and enable registers, which clears the goal by about 3 mW.
      - runs/power-1.rst (release 1.2 by group and type, adding up to the
-       sign-off's 306.89 mW), and the same breakdown of release 2.0 in its
-       sign-off run record
+       sign-off's 306.89 mW) and runs/power-2.rst (release 2.0, 284.33 mW;
+       the cells gave 3.65 mW more instead of 8 mW less, and the goal is
+       open in tb/pending)
    * - P2
      - Port budgets are referenced to the mean clock arrival, and the chip
        closed its paths against release 1.2. A flit_clk tree 40 ps shorter
@@ -341,9 +342,10 @@ the budgets.
        10 ps of release 1.2's at SS and FF. Port registers and port cells
        stay out of recovery. The timing models of both releases are
        compared arc by arc, and the integration notes list what moved.
-     - ``make port-arrivals`` (runs/port-arrivals-1.rst for release 1.2),
-       the comparison of the hand-off views, and the section on release
-       2.0 in the integration notes
+     - ``make port-arrivals`` (runs/port-arrivals-1.rst for release 1.2,
+       runs/signoff-9.rst for 2.0, where the lane registers miss by 0.5 ps
+       and the row is open in tb/pending), ``make compare-views``, and the
+       section on release 2.0 in the integration notes
    * - P3
      - The patch of release 1.1 touches replay_buffer.sv and txls.sv, which
        the macro gating also edits. Deriving the sources of release 1.0 by
@@ -365,9 +367,9 @@ the budgets.
      - Each gate's enable is launched from a register beside the gate,
        decided one cycle ahead, and timed as a clock-gating check at the
        gate's clock pin in func and capture.
-     - the sign-off's slack in func and capture at SS, and the classes of
-       the staging read, staging write and replay clock gates in
-       ``make margins``
+     - the sign-off's slack in func and capture at SS (runs/signoff-9.rst),
+       and the classes of the staging read, staging write and replay clock
+       gates in ``make margins`` (runs/margins-3.rst)
    * - P5
      - A kit clock gate passes the clock when enable or test enable is
        high, so no test-enable value stops a macro clock in shift. A shift
@@ -389,7 +391,8 @@ the budgets.
        from x2 to x16, and the write and replay savings that follow the
        FLIT rate.
      - the power at x8, x4 and with the FLIT input stalled of both
-       releases (``make power-windows``)
+       releases (``make power-windows``, runs/power-1.rst and
+       runs/power-2.rst)
    * - P7
      - The drop-in promise covers the power grid and the bump map, but the
        frozen table kept only ports, pins, pin order and outline, so a
@@ -398,7 +401,7 @@ the budgets.
      - The frozen table also freezes V7, M8, V8, M9, V9 and the pads
        against the final DEF of release 1.2.
      - the frozen check of the sign-off of release 2.0
-       (signoff/txls_r2.toml)
+       (signoff/txls_r2.toml, runs/signoff-9.rst)
    * - P8
      - The gates change no output, so an enable that opens more often than
        needed passes every run of the locked testbench.
@@ -407,7 +410,7 @@ the budgets.
        comes with a read or a write.
      - the faults staging_read_gate_wide, staging_write_gate_wide and
        replay_gate_wide of the sign-off of release 2.0, each failing on
-       the assertion (runs/rtl-3.rst)
+       the assertion (runs/rtl-3.rst), and the faults run of signoff-9
 
 Review of release 1.0
 ---------------------
