@@ -14,9 +14,11 @@ floorplan-1.1.png is the same picture of the ECO layout of release 1.1, with
 the spare cells in black (``make eco-picture``). signoff.csv holds the
 figures of the last whole sign-off run of each configuration, written by its
 ``--record``: the rows named ``txls`` are those of release 1.0 (signoff-3),
-the rows named ``txls-eco`` those of release 1.1 and ``txls-eco2`` those of
-release 1.2. floorplan-1.2.png is the picture of release 1.2, with the three
-spare cells that its fix uses in red (``make eco2-picture``). The cells
+the rows named ``txls-eco`` those of release 1.1, ``txls-eco2`` those of
+release 1.2 and ``txls-r2`` those of release 2.0 (signoff-9). floorplan-1.2.png is the picture of release 1.2, with the three
+spare cells that its fix uses in red (``make eco2-picture``), and
+floorplan-2.0.png that of release 2.0, with its 36 macro clock gates ringed
+(``make r2-picture``). The cells
 column of the release 1.1 and 1.2 rows gives the ECO's changes (the sign-off's frozen figures from
 signoff-4 on), and the last column the utilization of the final layout.
 
@@ -474,3 +476,36 @@ signoff-4 on), and the last column the utilization of the final layout.
      - 0
      - 97,394 logic cells
      - 64.7%
+   * - `power-2 <power-2.rst>`_
+     - a805263
+     - power of release 2.0 by group and type and by window: 284.33 mW at x16, 199.49 at x8, 174.51 at x4, 123.47 with the FLIT input stalled
+     - no new layout
+     - no new layout
+     - no new layout
+     - no new layout
+     - no new layout
+     - no new layout
+     - no change
+     - 64.8%
+   * - `signoff-9 <signoff-9.rst>`_
+     - a805263
+     - make signoff of release 2.0 from a clean clone: every check passed but the power goal (open) and the faults (disk full; 40 of 40 in a separate run); lane port-register arrival +10.5 ps against 10
+     - +33.8 / 0 (sign-off, worst of every clock)
+     - (in the lane_clk figure)
+     - (in the lane_clk figure)
+     - +7.4 (shift, FF)
+     - 0
+     - 0
+     - 97,394 logic cells, 1,276 spares
+     - 64.8%
+   * - `margins-3 <margins-3.rst>`_
+     - a805263
+     - slack by path class on release 2.0, with the macro clock gates' checks (+315.2 ps at least)
+     - +80.6 (crossbar to gearbox)
+     - +33.8 (CRC)
+     - not read
+     - +10.3 (func, FF)
+     - no new layout
+     - no new layout
+     - no change
+     - 64.8%
