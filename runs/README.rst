@@ -509,3 +509,25 @@ signoff-4 on), and the last column the utilization of the final layout.
      - no new layout
      - no change
      - 64.8%
+   * - `signoff-8 <signoff-8.rst>`_
+     - 87ab0aa
+     - make signoff-1.2 from a clean clone after the fold; every check passed over three runs (two stopped by the kernel for memory, faults alone 37 of 37), no single verdict
+     - +28.8 (slack check passed)
+     - (in the lane_clk figure)
+     - (in the lane_clk figure)
+     - +13.7
+     - 0
+     - 0
+     - 3 spares used
+     - 63.7%
+   * - `ci-10 <ci-10.rst>`_
+     - c512b58
+     - landing check from a clean clone with the flow of release 2.0, passed (55 min)
+     - +73.2 / 0 (flow's own extraction, 2.0)
+     - +17.7 / 0
+     - not read
+     - +15.1
+     - 0
+     - 0
+     - 97,394 logic cells
+     - 64.8%
