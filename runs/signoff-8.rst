@@ -44,5 +44,6 @@ minutes::
 
 Together the runs passed every check of the configuration of release 1.2
 and every own check, but no single run gave the verdict, and record was not
-run, so runs/signoff.csv keeps the rows of signoff-7. The figures reached
-equal those of signoff-7 within the record's 2%.
+run, so runs/signoff.csv keeps the rows of signoff-7.
+The figures of the stopped runs were not compared with signoff-7, since
+neither wrote its report.
