@@ -94,9 +94,7 @@ compare-views-bad: compare-views-inputs
 	$(call compare_views_case,model_cut,2,compare_views: cannot compare)
 	@echo "compare-views-bad: every case ended as it must"
 
-# Mean clock arrival at the port registers of release 2.0 against the table of
-# release 1.2, read with the hand-off's extraction, which serves SS and FF alike
-# because the kit has one set of rules.
+# mean clock arrival at the port registers of release 2.0 against the table of release 1.2
 R2_PORT_ARRIVALS = $(R2_BUILD)/port_arrivals
 # the parasitics of the last sign-off run of release 2.0, one file for each corner as for release 1.2
 R2_PORT_ARRIVALS_PARASITICS ?= build/signoff/txls-r2/parasitics
