@@ -17,4 +17,4 @@ equivalence proof of its netlist against the RTL::
 The final DEF of release 2.0 had SHA-256 27da1419..., that of signoff-9.
 The longest steps were the bench with mutants and coverage (363 s), the
 early check of 1.2 (219 s) and the reference netlist of 1.1 (205 s). The
-commits after c512b58 change only documents and run records.
+commits after c512b58 change only documents, run records and one comment in flow/r2_handoff.mk.
