@@ -12,6 +12,10 @@ set ::clock_tree_built 1
 read_sdc $::env(TXLS_ECO_SDC)
 source $platform/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
+# a release may bar more cells from the repairs after the tree
+if { [info exists ::env(TXLS_REPAIR_DONT_USE)] } {
+  set_dont_use $::env(TXLS_REPAIR_DONT_USE)
+}
 set block [ord::get_db_block]
 
 proc slacks { label } {
@@ -57,7 +61,13 @@ if { $lock } {
 }
 
 repair_design
-if { $mode ne "shift" && [sta::worst_slack_cmd max] < 0 } {
+if { [info exists ::env(TXLS_ECO_SETUP_MARGIN)] } {
+  # A release that asks for setup slack in hand on the fast clocks repairs to it.
+  set margin $::env(TXLS_ECO_SETUP_MARGIN)
+  if { $mode ne "shift" && [sta::time_sta_ui [sta::worst_slack_cmd max]] < $margin } {
+    repair_timing -setup -setup_margin $margin -repair_tns 100 -verbose
+  }
+} elseif { $mode ne "shift" && [sta::worst_slack_cmd max] < 0 } {
   repair_timing -setup -repair_tns 100 -verbose
 }
 if { [sta::time_sta_ui [sta::worst_slack_cmd min]] < $::env(HOLD_SLACK_MARGIN) } {

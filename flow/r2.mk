@@ -64,7 +64,7 @@ r2-check-flow:
 ifeq ($(TXLS_CONFIG),$(R2_CONFIG))
 $(eval $(call input_stamp,r2_floorplan,$(R2_CONFIG),))
 $(eval $(call input_stamp,r2_place,$(R2_CONFIG) flow/r2/place.tcl,))
-$(eval $(call input_stamp,r2_cts,$(R2_CONFIG) flow/r2/post_cts.tcl eco/spares.tcl,$(TXLS_CTS_ARGS)))
+$(eval $(call input_stamp,r2_cts,$(R2_CONFIG) flow/r2/cts.tcl flow/r2/post_cts.tcl flow/r2/scan_enable.tcl flow/r2/lane_port_branches.tcl eco/spares.tcl,$(TXLS_CTS_ARGS)))
 $(eval $(call input_stamp,r2_route,$(R2_CONFIG) flow/r2/route.tcl,))
 
 $(TXLS_BUILD)/floorplan.def: $(TXLS_STAMPS)/r2_floorplan.sha256

@@ -8,7 +8,38 @@ source [file join [file dirname $flow_dir] eco spares.tcl]
 # tree had doubled the SLVT share. The setting is made in the hook, because
 # the floorplan and placement steps read it too and would place differently.
 set ::env(SKIP_VT_SWAP) 1
+# New cells of the repairs are not SLVT either: the tree's own cells are built.
+set_dont_use $::env(TXLS_REPAIR_DONT_USE)
+
+# lane port registers' branches one level shorter, ahead of the repairs
+source [file join $flow_dir r2 lane_port_branches.tcl]
+
+# scan_clk's root buffer beside its port
+# The tree builder put the root buffer of scan_clk 83 um from its port on the
+# south edge, so the port's driver ran that wire, and every shift-mode tree
+# took 20 to 29 ps more: the flit domain's reached 295.5 ps against the plan's
+# 290 ps. The buffer goes to the core's edge beside the port, where it drives
+# the long wires instead, and the detailed placement below legalizes it.
+set block [ord::get_db_block]
+set port [$block findBTerm scan_clk]
+set loads [lmap term [[$port getNet] getITerms] { if { [$term isInputSignal] } { set term } else continue }]
+if { [llength $loads] != 1 || ![string match clkbuf_* [[[lindex $loads 0] getInst] getName]] } {
+  error "scan_clk drives [llength $loads] loads, not the root buffer of its tree alone"
+}
+set root [[lindex $loads 0] getInst]
+set pin [[lindex [$port getBPins] 0] getBBox]
+set core [$block getCoreArea]
+set width [[$root getMaster] getWidth]
+set height [[$root getMaster] getHeight]
+set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2 - $width / 2, [$core xMin]), [$core xMax] - $width)}]
+set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - $height)}]
+$root setLocation $x $y
+puts "scan_clk: root buffer [$root getName] moved beside its port to [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] um"
+
 source [file join $flow_dir post_cts.tcl]
+
+# scan enable tree on the cells' places after the tree
+source [file join $flow_dir r2 scan_enable.tcl]
 
 # test nets
 # The functional constraints hold test_mode and scan_en by case analysis, which
