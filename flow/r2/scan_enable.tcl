@@ -37,9 +37,9 @@ while { [llength $nets] } {
     }
     set inst [$term getInst]
     set master [[$inst getMaster] getName]
-    if { [regexp {^(BUF|HB|INV)} $master] } {
+    if { [regexp {^(BUF|HB|INV|CKINV)} $master] } {
       lappend old_buffers $inst
-      lappend nets [[$inst findITerm Y] getNet] [expr {$inverted ^ [string match INV* $master]}]
+      lappend nets [[$inst findITerm Y] getNet] [expr {$inverted ^ [regexp {^(INV|CKINV)} $master]}]
       continue
     }
     if { $inverted } {
