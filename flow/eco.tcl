@@ -53,6 +53,12 @@ foreach net [$block getNets] {
 global_route -start_incremental
 remove_fillers
 
+# a release may set the buffers on its ports to one master
+if { [info exists ::env(TXLS_ECO_PORT_BUFFER)] } {
+  source [file join [file dirname [file normalize [info script]]] r2 port_buffers.tcl]
+  keep_port_buffers $::env(TXLS_ECO_PORT_BUFFER)
+}
+
 # With TXLS_ECO_LOCK set, every cell of the start database keeps its size and
 # place, so the repair can only add buffers, and only they are legalized.
 set lock [expr {[info exists ::env(TXLS_ECO_LOCK)] && $::env(TXLS_ECO_LOCK) ne ""}]

@@ -66,11 +66,13 @@ $(eval $(call input_stamp,r2_floorplan,$(R2_CONFIG),))
 $(eval $(call input_stamp,r2_place,$(R2_CONFIG) flow/r2/place.tcl,))
 $(eval $(call input_stamp,r2_cts,$(R2_CONFIG) flow/r2/cts.tcl flow/r2/post_cts.tcl flow/r2/scan_enable.tcl flow/r2/lane_port_branches.tcl eco/spares.tcl,$(TXLS_CTS_ARGS)))
 $(eval $(call input_stamp,r2_route,$(R2_CONFIG) flow/r2/route.tcl,))
+$(eval $(call input_stamp,r2_eco,$(R2_CONFIG) flow/r2/port_buffers.tcl,))
 
 $(TXLS_BUILD)/floorplan.def: $(TXLS_STAMPS)/r2_floorplan.sha256
 $(TXLS_BUILD)/place.def: $(TXLS_STAMPS)/r2_place.sha256
 $(TXLS_BUILD)/cts.def: $(TXLS_STAMPS)/r2_cts.sha256
 $(TXLS_BUILD)/route.def: $(TXLS_STAMPS)/r2_route.sha256
+$(TXLS_BUILD)/eco.def: $(TXLS_STAMPS)/r2_eco.sha256
 endif
 
 # floorplan picture of the final layout, the 36 macro clock gates ringed

@@ -43,3 +43,6 @@ export TXLS_REPAIR_DONT_USE = *_ASAP7_75t_SL
 # database aims at 50 ps, which holds the 40 ps of flit_clk with room for the
 # router's changes; lane_clk paths stand far above it after routing.
 export TXLS_ECO_SETUP_MARGIN = 50
+# The port buffers go back to BUFx2 in RVT, as in release 1.2
+# (flow/r2/port_buffers.tcl).
+export TXLS_ECO_PORT_BUFFER = BUFx2_ASAP7_75t_R

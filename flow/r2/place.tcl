@@ -53,39 +53,3 @@ puts "macro clock gates: $moved moved above their macro pins with their enable r
 if { $moved != $::env(TXLS_MACRO_CLOCK_GATES) } {
   error "found $moved macro clock gates, expected $::env(TXLS_MACRO_CLOCK_GATES)"
 }
-
-# port buffers
-# Every buffer on a port is a BUFx2 in RVT, as the flow of release 1.2 put them,
-# and keeps that size and threshold. With the hold cells freed, the global
-# placement had taken 1,359 of them to HB1xp67, and the models' clock-to-output
-# arcs of lane_tx_data, lane_tx_idle, flit_tlp_ready and flit_dlp_ready grew by
-# up to 1.57 ns at the tables' largest load. Port cells also stay out of
-# recovery (doc/plan.rst, Release 2.0). The scan ports' buffers, which the
-# chains' stitch made dont_touch, stay as they are.
-set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
-set kept 0
-set swapped 0
-foreach port [$block getBTerms] {
-  # the clock ports' trees start at the port (scan_clk: flow/r2/cts.tcl)
-  if { [string match *_clk [$port getName]] } {
-    continue
-  }
-  set net [$port getNet]
-  if { $net eq "NULL" || [$net getSigType] in {POWER GROUND} } {
-    continue
-  }
-  foreach term [$net getITerms] {
-    set inst [$term getInst]
-    set master [[$inst getMaster] getName]
-    if { ![regexp {^(BUF|HB)} $master] || [$inst isDoNotTouch] } {
-      continue
-    }
-    if { $master ne [$port_buffer getName] } {
-      $inst swapMaster $port_buffer
-      incr swapped
-    }
-    $inst setDoNotTouch 1
-    incr kept
-  }
-}
-puts "port buffers: $kept kept as BUFx2 in RVT, $swapped of them swapped to it"
