@@ -186,13 +186,13 @@ def main():
             continue
         if group_of.get(name) == "clock":
             group = "clock gates" if kind.startswith("ICG") else \
-                "clock buffers and inverters" if kind.startswith(("BUF", "INV")) else "other clock cells"
+                "clock buffers and inverters" if kind.startswith(("BUF", "INV", "HB")) else "other clock cells"
         elif group_of.get(name) == "sequential":
             pins = clock_pins[name][1]
             parts["register clock pins"]["internal"] += pins
             internal -= pins
             group = "register data"
-        elif kind.startswith(("BUF", "INV")):
+        elif kind.startswith(("BUF", "INV", "HB")):
             group = "logic buffers and inverters"
         else:
             group = "logic gates"
