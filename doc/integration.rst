@@ -414,7 +414,7 @@ replacement. For the chip it changes the following, and nothing else:
   of release 1.2. The sign-off's frozen check of the configuration of 2.0
   compares the final DEF with that of release 1.2 on ports, pins, pin order,
   outline and the layers V7, M8, V8, M9, V9 and Pad, and found no change in
-  any of them on the final layout (runs/signoff-9.rst).
+  any of them on the final layout (runs/signoff-10.rst).
 - Everything below the grid is built anew: placement, clock trees, routing
   and the spare cells, which are carried as in release 1.1 and keep the names
   ``spare_<cluster>_<kind>_<n>``. Instance and net names of the netlist are
@@ -452,14 +452,16 @@ beside the largest one.
 The port budgets of the constraints are those of release 1.2, so a chip
 that closed against the budgets needs no change. A chip that closed against
 the models of release 1.2 must time its paths to the block again with
-these, because the port cells are placed and sized anew. Every moved arc,
+these, because the port cells are placed anew and their wires and the
+registers behind them changed; the port buffers themselves are BUFx2 in RVT,
+as in release 1.2. Every moved arc,
 with its pin, table, corner and both figures, is listed in
 build/r2/compare_views/moves.csv, which ``make compare-views`` writes.
 
 ``make r2-check-views`` holds the SS model to the timer on the routed design
-as for the earlier releases. On the final layout 7,259 of the 7,292 port
-arcs agree within 2 ps, no arc is optimistic by more than 0.44 ps, and 33
-are pessimistic by up to 12.6 ps (flit_dlp_data[7] rise hold).
+as for the earlier releases. On the final layout 7,254 of the 7,292 port
+arcs agree within 2 ps, no arc is optimistic by more than 0.53 ps, and 38
+are pessimistic by up to 17.4 ps (apb_pwrite fall setup).
 
 The table below is written by ``make compare-views-doc`` from the views of
 the final layout, and ``make compare-views`` fails while it differs from the
@@ -468,77 +470,75 @@ one that the views give.
 .. compare-views start
 
 Written by make compare-views (flow/compare_views.py) from the models at SS,
-TT and FF: 29,263 of 30,285 arc tables moved beyond 2 ps, and 2,871 of 5,688
+TT and FF: 28,316 of 30,285 arc tables moved beyond 2 ps, and 3,116 of 5,688
 pin capacitances beyond 0.9 fF. Moves are in ps, and in fF for capacitance.
 
 ============== =============== ====== ========== ============== ========== ==============
 ports          kind            moved  SS largest SS first point FF largest FF first point
 ============== =============== ====== ========== ============== ========== ==============
-ack_nak        hold            6      -39.4      -22.4          -18.7      -6.9
-ack_nak        setup           6      +40.8      +22.1          +19.9      +6.9
-ack_seq        capacitance     9      +2.054                    +2.054
-ack_seq        hold            52     -40.3      -24.1          -19.9      -8.9
-ack_seq        setup           48     +43.0      +25.2          +21.6      +9.5
-ack_valid      hold            6      -12.5      -12.5          -3.8       -3.8
-ack_valid      setup           6      +13.0      +12.9          +3.9       +3.9
-apb_clk        clock tree      3                                -2.6       -2.6
-apb_clk        period          6      +49.3      +49.3          +28.8      +28.8
-apb_clk        pulse width     3      +21.1      +21.0          +7.9       +7.8
-apb_paddr      capacitance     6      +3.041                    +3.041
-apb_paddr      hold            47     -85.7      -85.7          -46.9      -46.9
-apb_paddr      setup           44     +70.0      +70.0          +48.0      +48.0
-apb_penable    capacitance     3      -6.711                    -6.711
-apb_penable    hold            6      +74.9      +74.5          +24.6      +24.4
-apb_penable    setup           5      -34.4      -34.0          +14.6      +13.0
-apb_prdata     capacitance     51     -6.320                    -6.320
-apb_prdata     clock to output 636    -228.7     +63.2          -282.1     +21.9
-apb_pready     capacitance     3      -3.827                    -3.827
-apb_pready     clock to output 24     -84.7      +80.1          -105.2     +32.2
-apb_psel       capacitance     3      -4.725                    -4.725
-apb_psel       hold            6      -43.1      -42.4          -12.6      -11.7
-apb_psel       setup           6      +83.3      +82.5          +33.2      +32.1
-apb_pslverr    capacitance     3      +10.131                   +10.131
-apb_pslverr    clock to output 24     -18.3      -16.2          -25.1      -12.9
-apb_pwdata     capacitance     39     +14.759                   +14.759
-apb_pwdata     hold            180    -90.0      -90.0          -45.1      -45.1
-apb_pwdata     setup           190    -197.9     -197.3         +79.3      +79.2
-apb_pwrite     capacitance     3      -6.584                    -6.583
-apb_pwrite     hold            6      -23.2      -21.9          -12.2      -10.2
-apb_pwrite     setup           6      +88.4      +84.9          +54.2      +50.1
-apb_rst_n      setup           9      -40.8      -16.1          -26.5      -13.7
-flit_clk       clock tree      9      +2.4       +2.4           +10.4      +10.4
-flit_clk       period          6      +3.7       +3.7           +6.6       +6.6
-flit_clk       pulse width     5      -5.9       -5.9           +5.5       +5.5
-flit_dlp_data  capacitance     15     +3.239                    +3.239
-flit_dlp_data  hold            288    -60.2      -47.9          -27.6      -16.6
-flit_dlp_data  setup           282    -60.3      +52.4          -35.6      +25.6
-flit_dlp_full  clock to output 24     +36.1      +36.1          -20.5      +16.8
-flit_dlp_ready clock to output 24     +204.9     +56.1          +46.5      +19.8
-flit_dlp_valid hold            6      -35.4      -34.0          -10.6      -9.9
-flit_dlp_valid setup           6      -10.6      -10.0          -12.7      -12.5
-flit_rst_n     setup           6      -31.8      -30.9          -19.3      -18.9
-flit_tlp_data  capacitance     1,713  -32.038                   -32.073
-flit_tlp_data  hold            5,614  -158.6     -121.7         -73.4      +53.3
-flit_tlp_data  setup           5,890  -212.0     -211.6         +93.8      -88.0
-flit_tlp_end   capacitance     3      +1.520                    +1.520
-flit_tlp_end   hold            6      +32.2      +31.9          +20.1      +19.6
-flit_tlp_end   setup           6      -7.6       -7.3           -9.1       -8.7
-flit_tlp_ready clock to output 24     +100.7     +67.2          +41.1      +34.5
-flit_tlp_valid capacitance     3      +1.427                    +1.427
-flit_tlp_valid hold            6      -34.1      -33.8          -15.4      -15.4
-flit_tlp_valid setup           6      +64.8      +64.7          +18.8      +18.8
-lane_clk       clock tree      12     +15.7      +15.6          +13.6      +13.5
-lane_clk       period          4      -53.5      -53.5
-lane_clk       pulse width     3      +5.0       +5.0           +4.8       +4.7
-lane_rst_n     setup           6      +129.1     +92.5          +57.5      +40.6
-lane_tx_data   capacitance     858    +10.846                   +10.846
-lane_tx_data   clock to output 15,321 -269.4     -49.4          -292.6     -21.4
-lane_tx_idle   capacitance     15     +3.131                    +3.131
-lane_tx_idle   clock to output 384    -153.0     -10.8          -57.6      +10.0
-scan_clk       capacitance     3      +1.091                    +1.091
-scan_en        capacitance     3      +1.408                    +1.408
-scan_in        capacitance     45     +2.022                    +2.022
-scan_out       capacitance     93     +23.370                   +23.370
+ack_nak        hold            4      -18.9      -18.8          -4.8       -4.8
+ack_nak        setup           5      +22.9      +22.9          +6.4       +6.4
+ack_seq        capacitance     6      +1.036                    +1.036
+ack_seq        hold            55     -26.2      -26.1          -9.7       -9.7
+ack_seq        setup           59     +38.6      +38.6          +12.5      +12.5
+ack_valid      hold            6      -21.0      -21.0          -7.0       -7.0
+ack_valid      setup           6      +26.4      +26.4          +9.0       +9.0
+apb_clk        period          6      +47.0      +47.0          +23.5      +23.5
+apb_clk        pulse width     3      +20.1      +20.0          +7.8       +7.7
+apb_paddr      hold            46     -157.5     -157.5         -77.5      -77.5
+apb_paddr      setup           47     +149.5     +149.5         +76.5      +76.5
+apb_penable    capacitance     3      -2.321                    -2.321
+apb_penable    hold            6      +63.9      +63.5          +18.6      +18.4
+apb_penable    setup           5      +58.4      +57.9          +20.6      +20.1
+apb_prdata     capacitance     36     -6.515                    -6.515
+apb_prdata     clock to output 688    -236.7     +99.2          -293.6     +39.1
+apb_pready     capacitance     3      -1.388                    -1.388
+apb_pready     clock to output 24     -65.6      +49.7          -84.0      +18.9
+apb_psel       capacitance     3      -1.226                    -1.226
+apb_psel       hold            5      -58.9      -58.6          -19.2      -19.0
+apb_psel       setup           6      +105.1     +104.8         +39.9      +39.7
+apb_pslverr    capacitance     3      +6.438                    +6.438
+apb_pslverr    clock to output 24     -12.8      -12.2          -16.7      -9.8
+apb_pwdata     capacitance     33     +11.702                   +11.702
+apb_pwdata     hold            181    -93.3      -92.7          -41.6      -41.6
+apb_pwdata     setup           190    -195.1     -189.5         -75.8      +72.9
+apb_pwrite     capacitance     3      -8.127                    -8.127
+apb_pwrite     hold            6      -43.7      -41.2          -21.6      -17.7
+apb_pwrite     setup           6      +142.8     +139.1         +77.1      +72.7
+apb_rst_n      capacitance     3      +1.889                    +1.854
+apb_rst_n      setup           9      -64.0      -63.9          -35.4      -35.2
+flit_clk       clock tree      12     +6.8       +6.8           +11.2      +11.2
+flit_clk       period          6      -22.5      -22.5          +45.4      +45.4
+flit_clk       pulse width     4      -5.0       -5.0           +4.9       +4.9
+flit_dlp_data  capacitance     3      -1.117                    -1.117
+flit_dlp_data  hold            282    -66.5      -66.5          +27.6      -19.6
+flit_dlp_data  setup           280    +66.2      +66.2          -39.9      +30.4
+flit_dlp_full  capacitance     3      -1.271                    -1.271
+flit_dlp_full  clock to output 24     +24.3      +24.2          +12.0      +11.9
+flit_dlp_ready clock to output 24     +204.7     +42.9          +46.4      -25.8
+flit_dlp_valid hold            6      -32.3      -31.1          -9.1       -8.4
+flit_dlp_valid setup           6      -10.1      -9.5           -18.4      -18.4
+flit_rst_n     setup           6      +58.5      +17.9          +26.6      +7.2
+flit_tlp_data  capacitance     1,871  -31.976                   -32.011
+flit_tlp_data  hold            5,934  -149.4     +127.4         +81.0      +62.3
+flit_tlp_data  setup           6,080  -206.7     -206.6         -103.3     -90.7
+flit_tlp_end   hold            6      +30.6      +13.5          +24.6      +13.1
+flit_tlp_end   setup           6      -33.2      -14.5          -23.7      -12.2
+flit_tlp_ready capacitance     3      -2.267                    -2.267
+flit_tlp_ready clock to output 24     +193.4     -43.3          -36.9      -36.9
+flit_tlp_valid hold            6      -37.2      -36.7          -15.0      -14.8
+flit_tlp_valid setup           6      +25.1      +25.1          +6.2       +6.2
+lane_clk       clock tree      9      +14.7      +14.7          +15.0      +14.9
+lane_clk       period          6      -32.3      -32.3          +14.1      +14.1
+lane_clk       pulse width     4      +6.0       +6.0           +5.2       +5.2
+lane_rst_n     capacitance     3      +2.422                    +2.410
+lane_rst_n     setup           6      +98.9      +59.8          +43.3      -39.6
+lane_tx_data   capacitance     1,035  -12.179                   -12.179
+lane_tx_data   clock to output 13,870 +166.9     +61.8          -256.2     +28.6
+lane_tx_idle   capacitance     12     -1.593                    -1.593
+lane_tx_idle   clock to output 322    -28.7      -18.0          +35.1      +7.6
+scan_clk       capacitance     3      -11.062                   -11.062
+scan_out       capacitance     90     +21.812                   +21.812
 ============== =============== ====== ========== ============== ========== ==============
 
 .. compare-views end
@@ -558,22 +558,25 @@ those of release 1.2 from run port-arrivals-1 and those of release 2.0 from
 ======= ====== ====== ============ ============ ======
 mode    corner domain release 1.2  release 2.0  change
 ======= ====== ====== ============ ============ ======
-func    SS     lane   237.8        248.3        +10.5
-func    SS     flit   274.2        276.9        +2.7
-func    FF     lane   155.2        165.3        +10.1
-func    FF     flit   173.8        179.5        +5.7
-capture SS     lane   237.8        248.3        +10.5
-capture SS     flit   274.2        276.9        +2.7
-capture FF     lane   155.2        165.3        +10.1
-capture FF     flit   173.8        179.5        +5.7
+func    SS     lane   237.8        229.6        -8.2
+func    SS     flit   274.2        277.6        +3.4
+func    FF     lane   155.2        153.8        -1.4
+func    FF     flit   173.8        179.6        +5.8
+capture SS     lane   237.8        229.6        -8.2
+capture SS     flit   274.2        277.6        +3.4
+capture FF     lane   155.2        153.8        -1.4
+capture FF     flit   173.8        179.6        +5.8
 ======= ====== ====== ============ ============ ======
 
 The figures of release 2.0 come from the final layout with the parasitics
-of its sign-off run (runs/signoff-9.rst). The lane registers miss the 10 ps
-bound by 0.5 ps at SS and 0.1 ps at FF, because the lane tree runs through
-the staging read clock gates and came out about 10 ps longer, so a chip that
-closed lane_tx_data against release 1.2 loses that much of the PHY's setup
-margin (tb/pending). Shift mode is not compared, because its port budgets
+of its sign-off run (runs/signoff-10.rst), and every mean lies within the
+10 ps bound. The lane port registers' branches of the clock tree are one
+buffer level shorter than the tree builder made them
+(flow/r2/lane_port_branches.tcl), since its lane tree came out about 10 ps
+later than release 1.2's, so the lane registers now see the clock 8.2 ps
+earlier at SS and 1.4 ps earlier at FF; a chip that closed lane_tx_data
+against release 1.2 gains that much of the PHY's setup margin and loses it
+from the hold margin. Shift mode is not compared, because its port budgets
 are 5 ns on scan_clk.
 
 Power by window
@@ -584,17 +587,17 @@ the activity of the workload run, and the macros carry the specification's
 fixed figure of 12 mW per replay RAM and 3 mW per staging RAM on top of
 their own views. Both the RAM views and that figure are estimates. The
 sign-off's window is x16 traffic from 2,000 to 6,500 ns. The other windows
-are figures without a target (runs/power-1.rst, runs/power-2.rst).
+are figures without a target (runs/power-1.rst, runs/power-3.rst).
 
 ============ ============= ============= ============
 window       release 1.2   release 2.0   change
 ============ ============= ============= ============
-x16          306.89 mW     284.33 mW     -22.56 mW
-x8           255.53 mW     199.49 mW     -56.04 mW
-x4           246.37 mW     174.51 mW     -71.86 mW
-FLIT stalled 245.86 mW     123.47 mW     -122.39 mW
+x16          306.89 mW     281.09 mW     -25.80 mW
+x8           255.53 mW     198.36 mW     -57.17 mW
+x4           246.37 mW     173.62 mW     -72.75 mW
+FLIT stalled 245.86 mW     122.56 mW     -123.30 mW
 ============ ============= ============= ============
 
-The figures of release 2.0 are those of runs/power-2.rst, and miss the goal
+The figures of release 2.0 are those of runs/power-3.rst, and miss the goal
 of 276 mW at x16. The static drop of the grid follows the power, and the figures of
 Power above hold for release 1.2.

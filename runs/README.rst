@@ -15,7 +15,7 @@ the spare cells in black (``make eco-picture``). signoff.csv holds the
 figures of the last whole sign-off run of each configuration, written by its
 ``--record``: the rows named ``txls`` are those of release 1.0 (signoff-3),
 the rows named ``txls-eco`` those of release 1.1, ``txls-eco2`` those of
-release 1.2 and ``txls-r2`` those of release 2.0 (signoff-9). floorplan-1.2.png is the picture of release 1.2, with the three
+release 1.2 and ``txls-r2`` those of release 2.0 (signoff-10). floorplan-1.2.png is the picture of release 1.2, with the three
 spare cells that its fix uses in red (``make eco2-picture``), and
 floorplan-2.0.png that of release 2.0, with its 36 macro clock gates ringed
 (``make r2-picture``). The cells
@@ -531,3 +531,36 @@ signoff-4 on), and the last column the utilization of the final layout.
      - 0
      - 97,394 logic cells
      - 64.8%
+   * - `r2-close-2 <r2-close-2.rst>`_
+     - a4c2ed6
+     - final (routed, ECO) of release 2.0 after the fourth power attempt: the kit's hold buffers, no SLVT in the repairs after the tree, a 50 ps setup margin, the scan_clk root at its port, lane port branches one level shorter, the scan enable tree rebuilt and the port buffers back to BUFx2; 281.09 mW, port arrivals within 10 ps, SLVT 5.6%
+     - +54.0 / 0 (flow's own extraction)
+     - +50.9 / 0
+     - not read
+     - +15.1
+     - not read
+     - 0
+     - 99,301 logic cells
+     - 64.3%
+   * - `power-3 <power-3.rst>`_
+     - a4c2ed6
+     - power of the final layout of release 2.0 by group and type and by window: 281.09 mW at x16, 198.36 at x8, 173.62 at x4, 122.56 with the FLIT input stalled
+     - no new layout
+     - no new layout
+     - no new layout
+     - no new layout
+     - no new layout
+     - no new layout
+     - no change
+     - 64.3%
+   * - `signoff-10 <signoff-10.rst>`_
+     - a4c2ed6
+     - whole sign-off of the final layout of release 2.0 with the lock compared and --record: 29 checks passed, faults 40 of 40, the power goal open (SIGNOFF OPEN); every own check of 2.0 passed
+     - +62.7 / 0 (sign-off, worst of every clock)
+     - (in the lane_clk figure)
+     - (in the lane_clk figure)
+     - +11.2 (FF)
+     - 0
+     - 0
+     - 99,301 logic cells
+     - 64.3%

@@ -32,27 +32,27 @@ and the notes for chip integration are in
 
 ## Status
 
-**Release 2.0 is not signed off.** It is the layout that commit a805263
-builds: a full-layer revision of release 1.2 with its function and chip
-boundary, in which every RAM clock pin passes a clock gate opened only for a
-read or a write (doc/plan.rst, Macro clock gates and Release 2.0). A clone of
-87ab0aa, pulled to a805263, ran `make signoff SIGNOFF_FLAGS=--record`
-(runs/signoff-9.rst): it rebuilt releases 1.0, 1.1 and 1.2 from committed
-files, held each to its final DEF checksum, built 2.0 and ran its whole
-sign-off with the lock compared. The verdict was SIGNOFF FAIL only because the
-disk filled during the faults check and four faults could not build their
-bench; a faults run of the same configuration in the same clone then caught
-all 40. Every other check passed, with the power goal as the open row of
-[tb/pending](tb/pending): 2.0 draws 284.33 mW on the sign-off's window against
-the goal of 276 mW (release 1.2: 306.89 mW). The gates save what the
-specification expects (122.66 to 96.50 mW of macro clock power), but the cells
-of the new layout draw more than those of 1.2 instead of 8 mW less, and three
-attempts on them gained at most 1.9 mW (runs/r2-close-1.rst). Of the project's
-checks, the mean clock arrival at the lane port registers misses its 10 ps
-bound against 1.2 by 0.5 ps (+10.5 ps at SS), and the CRC path keeps +33.8 ps
-of setup slack where the recovery rules ask 40 ps; both stand in tb/pending,
-and every other own check passed. `signoff run --release` was not run, since
-it refuses any open row.
+**Release 2.0 is not signed off.** It is the layout that commit a4c2ed6
+builds (final DEF SHA-256 11a57c1b...): a full-layer revision of release 1.2
+with its function and chip boundary, in which every RAM clock pin passes a
+clock gate opened only for a read or a write (doc/plan.rst, Macro clock gates
+and Release 2.0). Its whole sign-off ran on that build with the lock compared
+and `--record` (runs/signoff-10.rst), and every check passed except the power
+goal, the open row of [tb/pending](tb/pending): 2.0 draws 281.09 mW on the
+sign-off's window against the goal of 276 mW (release 1.2: 306.89 mW). The
+gates save the 26 mW that the specification expects, but the cells draw as
+much as those of 1.2 instead of 8 mW less. Four attempts on them
+(runs/r2-close-1.rst, runs/r2-close-2.rst) took the layout of a805263 from
+284.33 mW to 281.09 mW, most of it with the kit's own hold buffers; the
+repairs that each new layout needs take back what leaner thresholds and trees
+save, and the router's power recovery took its own change back each time.
+Every own check of 2.0 passed on the same build: the mean clock arrival at
+the port registers stays within 10 ps of 1.2's (lane -8.2 ps at SS and -1.4
+ps at FF, flit +3.4 and +5.8 ps), every setup path keeps the 4% that the
+recovery rules ask, and the SLVT share is 5.6%. The sign-off ran in the
+scratch clone of the closure trials and not from a clean checkout, `make
+signoff` was not run on this commit, and `signoff run --release` was not run,
+since it refuses the open row.
 
 **Release 1.2** is the layout that commit a88411a builds (signoff-7,
 release-3), **release 1.1** the one that commit 74699f1 builds (signoff-5,
@@ -75,48 +75,49 @@ The testbench is that of release 1.2, locked, and `make fold-check` holds
 rtl/, tb/, model/ and design.json to the patched copy that the build of 1.2
 makes, apart from the nine RTL files that 2.0 changes (runs/rtl-3.rst).
 
-| target | specification | release 1.0 (signoff-3, 333ff18) | release 1.1 (signoff-5, 74699f1) | release 1.2 (signoff-7, a88411a) | release 2.0 (signoff-9, a805263) | source |
+| target | specification | release 1.0 (signoff-3, 333ff18) | release 1.1 (signoff-5, 74699f1) | release 1.2 (signoff-7, a88411a) | release 2.0 (signoff-10, a4c2ed6) | source |
 |---|---|---|---|---|---|---|
-| setup, all clocks (5% OCV, with uncertainty) | 0 ps slack | +28.8 ps (SS) | +28.8 ps (SS) | +28.8 ps (SS) | +33.8 ps (func and capture, SS, CRC path) | sign-off slack |
-| hold | 0 ps slack | +13.7 ps (FF) | +13.7 ps (FF) | +13.7 ps (FF) | +7.4 ps (shift, FF) | sign-off slack |
-| margin by path class | | lane scrambler to gearbox +28.8 ps, CRC +37.3 ps | not run | same worst classes as 1.0 | CRC +33.8 ps, FEC +40.5 ps, scrambler to gearbox +89.6 ps; macro clock gate enables at least +315.2 ps | runs/margins.rst, runs/margins-2.rst, runs/margins-3.rst |
-| port skew, clock slew | 31.25 ps lane, 50 ps flit; 60 ps | at most 10.9 ps; 27.5 ps | lane 5.6 ps, flit 8.6 ps; 27.5 ps | lane 5.6 ps, flit 8.6 ps; 27.5 ps | lane 5.6 ps, flit 12.1 ps; 33.1 ps | sign-off clocks |
-| insertion delay, skew per domain and mode | 380 ps, 60 ps | at most 321.5 ps, 28.6 ps | at most 322.2 ps, 29.2 ps | at most 322.2 ps, 29.2 ps | at most 330.6 ps, 28.6 ps; tree at most 288.4 ps | tests/check_clocks.py |
-| port-register arrival against 1.2 | within 10 ps (release 2.0) | | | the reference: lane 237.8 ps, flit 274.2 ps at SS | lane +10.5 ps at SS and +10.1 ps at FF (miss), flit +2.7 and +5.7 ps | make port-arrivals |
-| static IR drop | 3% per rail | VDD 2.64%, VSS 2.53% | VDD 2.64%, VSS 2.53% | VDD 2.64%, VSS 2.53% | VDD 2.25%, VSS 2.15% with 284.3 mW | sign-off ir |
-| power on the sign-off's window (SS) | goal of release 2.0: at most 276 mW | 306.8 mW | 306.9 mW | 306.9 mW | 284.33 mW, open | sign-off power |
+| setup, all clocks (5% OCV, with uncertainty) | 0 ps slack | +28.8 ps (SS) | +28.8 ps (SS) | +28.8 ps (SS) | +62.7 ps (SS) | sign-off slack |
+| hold | 0 ps slack | +13.7 ps (FF) | +13.7 ps (FF) | +13.7 ps (FF) | +11.2 ps (FF) | sign-off slack |
+| margin by path class | | lane scrambler to gearbox +28.8 ps, CRC +37.3 ps | not run | same worst classes as 1.0 | CRC +65.2 ps, FEC +63.3 ps, crossbar to gearbox +68.6 ps; macro clock gate enables at least +304.1 ps | runs/margins.rst, runs/margins-2.rst, runs/signoff-10.rst |
+| port skew, clock slew | 31.25 ps lane, 50 ps flit; 60 ps | at most 10.9 ps; 27.5 ps | lane 5.6 ps, flit 8.6 ps; 27.5 ps | lane 5.6 ps, flit 8.6 ps; 27.5 ps | at most 18.8 ps (lane); 31.6 ps | sign-off clocks |
+| insertion delay, skew per domain and mode | 380 ps, 60 ps | at most 321.5 ps, 28.6 ps | at most 322.2 ps, 29.2 ps | at most 322.2 ps, 29.2 ps | at most 318.1 ps, 35.7 ps; tree at most 281.2 ps | tests/check_clocks.py |
+| port-register arrival against 1.2 | within 10 ps (release 2.0) | | | the reference: lane 237.8 ps, flit 274.2 ps at SS | lane -8.2 ps at SS and -1.4 ps at FF, flit +3.4 and +5.8 ps | make port-arrivals |
+| static IR drop | 3% per rail | VDD 2.64%, VSS 2.53% | VDD 2.64%, VSS 2.53% | VDD 2.64%, VSS 2.53% | 2.36% with 281.1 mW | sign-off ir |
+| power on the sign-off's window (SS) | goal of release 2.0: at most 276 mW | 306.8 mW | 306.9 mW | 306.9 mW | 281.09 mW, open | sign-off power |
 | DRC, LVS, routing, antennas | pass | pass, pass, pass, no rules in the kit | pass, pass, pass, no rules | pass, pass, pass, no rules | pass, pass, pass, no rules in the kit | sign-off |
 | die area (outline goal) | at most 48,500 um2 | 48,358 um2 | same outline | same outline | same outline (frozen check) | sign-off goals |
 | sustained x16 throughput | at least 495 FLITs per 1000 flit_clk cycles | 498 | 498 | 498 | 498 | bench run test=workload |
 | coverage, all runs | 90% of lines and branches | 99.3%, 99.1% | 99.3%, 99.1% | 99.3%, 99.1% | 99.3%, 99.1% | sign-off coverage |
 | mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | 30 of 30, 18 of 20 | 30 of 30, 18 of 20 | 30 of 30, 18 of 20 | sign-off mutants |
-| bench faults | every fault caught | | | 37 of 37 | 40 of 40 (a separate run, runs/signoff-9.rst) | sign-off faults |
-| cells | about 82,000 | 70,494 synthesized | 70,547 in the reference netlist | 70,549 in the reference netlist | 70,477 synthesized, 97,394 logic cells with the spares | sign-off size, tests/check_vt.py |
-| SLVT share | at most 28%; 2.0 not above 1.2 | 6.9% | 6.8% | 6.8% | 6.5% of logic cells | tests/check_vt.py |
+| bench faults | every fault caught | | | 37 of 37 | 40 of 40 | sign-off faults |
+| cells | about 82,000 | 70,494 synthesized | 70,547 in the reference netlist | 70,549 in the reference netlist | 70,477 synthesized, 99,301 logic cells with the spares | sign-off size, tests/check_vt.py |
+| SLVT share | at most 28%; 2.0 not above 1.2 | 6.9% | 6.8% | 6.8% | 5.6% of logic cells | tests/check_vt.py |
 | lane latency | at most 8 lane_clk cycles | at most 6 register stages | at most 6 | at most 6 | at most 6 | tests/check_latency.py |
-| scan | 32 chains, none crossing a domain | 32 chains, every bit flushed | 32 chains, 44 spare flops off the chains | as in 1.1 | 32 chains with the 37 new enable registers, every bit flushed; 39 spare flops off the chains | tests/check_floorplan.py, tests/scan_shift.sh |
+| scan | 32 chains, none crossing a domain | 32 chains, every bit flushed | 32 chains, 44 spare flops off the chains | as in 1.1 | 32 chains with the 37 new enable registers, every bit flushed; 40 spare flops off the chains | tests/check_floorplan.py, tests/scan_shift.sh |
 | four-state reset | no unknown control output after reset | none | none | none | none, on RTL and on the netlist | tests/four_state.sh |
 
 Power of releases 1.2 and 2.0 in mW, from the sign-off's power check and
-the project's breakdown of it (runs/power-1.rst, runs/power-2.rst):
+the project's breakdown of it (runs/power-1.rst, runs/power-3.rst; the first
+layout of 2.0 in runs/power-2.rst):
 
 | group | 1.2, x16 | 2.0, x16 |
 |---|---|---|
 | macro clock pins | 122.66 | 96.50 |
-| macro other pins and fixed figure | 100.16 | 100.11 |
-| clock buffers, clock gates | 11.01 | 12.06 |
-| register clock pins | 13.50 | 13.56 |
-| register data | 13.36 | 13.28 |
-| logic buffers and inverters | 25.02 | 26.51 |
-| logic gates | 21.16 | 22.32 |
-| all | 306.89 | 284.33 |
+| macro other pins and fixed figure | 100.16 | 100.27 |
+| clock buffers, clock gates | 11.01 | 11.03 |
+| register clock pins | 13.50 | 13.51 |
+| register data | 13.36 | 13.15 |
+| logic buffers and inverters | 25.02 | 25.32 |
+| logic gates | 21.16 | 21.31 |
+| all | 306.89 | 281.09 |
 
 | window | 1.2 | 2.0 | expected for 2.0 (doc/plan.rst, Power budget) |
 |---|---|---|---|
-| x16, sign-off's window | 306.89 | 284.33 | 306.9 - 26.0 - 8 (cells) = 272.9 |
-| x8 | 255.53 | 199.49 | 52.7 mW less than 1.2 from the gates |
-| x4 | 246.37 | 174.51 | 66.2 mW less from the gates |
-| FLIT input stalled | 245.86 | 123.47 | 122.7 mW less from the gates |
+| x16, sign-off's window | 306.89 | 281.09 | 306.9 - 26.0 - 8 (cells) = 272.9 |
+| x8 | 255.53 | 198.36 | 52.7 mW less than 1.2 from the gates |
+| x4 | 246.37 | 173.62 | 66.2 mW less from the gates |
+| FLIT input stalled | 245.86 | 122.56 | 122.7 mW less from the gates |
 
 The size setting of the sign-off limits (164,000 cells) is a ceiling at twice
 the planned size of about 82,000 cells, against which the synthesized count
@@ -126,25 +127,29 @@ grid meets it (doc/plan.rst, Power and drop).
 
 Open and not checked:
 
-- The power goal of release 2.0 (at most 276 mW) is missed at 284.33 mW.
+- The power goal of release 2.0 (at most 276 mW) is missed at 281.09 mW.
   The gates saved the 26 mW that the specification expects at x16, but the
-  cells of the new layout draw 3.65 mW more than those of 1.2 where the
-  budget needed 8 mW less. Three attempts (thresholds held in every repair,
-  thresholds held after the tree, a clock tree at 40 ps slew) gained at most
-  1.9 mW, and a threshold recovery tried on 1.2 gave 1.0 mW
-  (runs/r2-close-1.rst, runs/recover-1.rst). The repairs that each new layout
-  needs take back what a leaner threshold mix saves.
-- The lane port registers of release 2.0 see the clock 10.5 ps later at SS
-  (10.1 ps at FF) than in release 1.2, against the bound of 10 ps, and the
-  port arcs and pin capacitances of the models moved on most ports, since
-  the port cells are placed and sized anew (doc/integration.rst, Release
-  2.0).
-- The CRC path keeps 33.8 ps of setup slack at SS, under the 40 ps that the
-  recovery rules of 2.0 ask on flit_clk (release 1.2: 37.3 ps).
-- Sign-off hold in shift mode at FF is +7.4 ps (release 1.2: +13.7 ps).
-- No single whole sign-off run of 2.0 gave a verdict with the faults
-  caught; ``signoff run --release`` was not run, since the power goal is
-  open.
+  cells draw 84.32 mW, about as much as those of 1.2, where the budget needed
+  8 mW less. Four attempts (runs/r2-close-1.rst, runs/r2-close-2.rst) gained
+  3.2 mW from the first layout: the kit's hold buffers took the hold cells
+  from 4.35 to 2.33 mW, while the repairs of each new layout took back what
+  leaner thresholds and clock trees saved, and the router's power recovery
+  took its own change back every time; a threshold recovery tried on 1.2 gave
+  1.0 mW (runs/recover-1.rst) and was not run on 2.0.
+- The port arcs and pin capacitances of the models moved on most ports
+  against release 1.2, since the port cells are placed anew and the lane port
+  registers see the clock 8.2 ps earlier at SS (doc/integration.rst, Release
+  2.0). The port buffers are BUFx2 in RVT as in 1.2, set so in the ECO
+  (flow/r2/port_buffers.tcl).
+- Sign-off hold is +11.2 ps at FF (release 1.2: +13.7 ps), and the lane
+  port registers' mean arrival is 8.2 ps from 1.2's at SS, 1.8 ps inside its
+  bound.
+- The whole sign-off of the final layout ran in the scratch clone of the
+  closure trials, not from a clean checkout through ``make signoff``, and
+  ``signoff run --release`` was not run, since the power goal is open
+  (runs/signoff-10.rst). The final DEF of a4c2ed6 was built once; the flow
+  of 4352591 (trial 5g) gave the same final DEF in the scratch build and in a
+  clean clone.
 - The SRAMs have only abstract and typical views, so their timing, power and
   drop figures and the hand-off models' arcs through them are estimates. The
   kit has no antenna rules and no LVS deck for devices.
@@ -212,7 +217,7 @@ floorplan and flow checks and the equivalence proof of its netlist against
 the RTL. The project's own checks each come with a bad case that must fail.
 `make ci` passed from a clean checkout of commit c512b58 in 55 minutes,
 beside other runs (runs/ci-10.rst), with the final DEF of release 2.0 equal
-to that of signoff-9.
+to that of signoff-9; it was not run by hand on the flow of a4c2ed6.
 
 Outside CI, `make model` runs the replay protocol models, and `make signoff`
 builds whatever the build lacks up to the GDS and hand-off views of release
