@@ -48,6 +48,10 @@ at least +304.1 ps). ``make compare-views`` was run as ``compare-views-doc``
 against the views of release 1.2 from the clean rebuild, which wrote the
 table of doc/integration.rst anew.
 
+``make r2-final`` in a clean clone of 04c528a (the same flow files), run with
+an empty HOME, built the same final DEF, SHA-256 11a57c1b..., in about 7
+minutes.
+
 Not run: ``signoff run --release``, which refuses the open row, and the
 release checks of 1.0 to 1.2 (eco-release, eco2-release and their bad cases)
 in this clone; CI runs them on every landing.

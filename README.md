@@ -147,9 +147,9 @@ Open and not checked:
 - The whole sign-off of the final layout ran in the scratch clone of the
   closure trials, not from a clean checkout through ``make signoff``, and
   ``signoff run --release`` was not run, since the power goal is open
-  (runs/signoff-10.rst). The final DEF of a4c2ed6 was built once; the flow
-  of 4352591 (trial 5g) gave the same final DEF in the scratch build and in a
-  clean clone.
+  (runs/signoff-10.rst). `make r2-final` in a clean clone of 04c528a, with
+  an empty HOME, built the same final DEF as the scratch build (SHA-256
+  11a57c1b...) in about 7 minutes.
 - The SRAMs have only abstract and typical views, so their timing, power and
   drop figures and the hand-off models' arcs through them are estimates. The
   kit has no antenna rules and no LVS deck for devices.
