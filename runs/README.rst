@@ -531,6 +531,50 @@ signoff-4 on), and the last column the utilization of the final layout.
      - 0
      - 97,394 logic cells
      - 64.8%
+   * - `r2-close-2 <r2-close-2.rst>`_, trial 4a
+     - f09040a with the kit's hold buffers (scratch)
+     - final of release 2.0: 281.22 mW, hold buffers 4.35 to 2.28 mW; electrical failed on a scan enable leaf (0.3556 ns at most 0.32)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - 0
+     - not counted
+     - not read
+   * - `r2-close-2 <r2-close-2.rst>`_, trial 4d
+     - scratch, 4a with the scan enable tree rebuilt and the 50 ps ECO margin
+     - final: 280.94 mW, the sign-off's slack, electrical and clocks passed; lane port-register arrival +10.4 ps at FF and the shift-mode trees over 290 ps (a repair buffer on scan_clk) failed
+     - +68.8 (sign-off, worst of every clock)
+     - (in the lane_clk figure)
+     - (in the lane_clk figure)
+     - +12.5 (sign-off, shift FF)
+     - not read
+     - 0
+     - not counted
+     - not read
+   * - `r2-close-2 <r2-close-2.rst>`_, trial 5g
+     - 4352591
+     - final: 280.82 mW, every check passed, but 1,496 port buffers were hold cells and the models' clock-to-output arcs grew by up to 1.57 ns; dropped
+     - +62.5 (sign-off, worst of every clock)
+     - (in the lane_clk figure)
+     - (in the lane_clk figure)
+     - +13.9 (sign-off)
+     - not read
+     - 0
+     - 98,725 logic cells
+     - not read
+   * - `r2-close-2 <r2-close-2.rst>`_, trial 6a
+     - f6d4e26
+     - final: port buffers set before placement; the trees changed, lane arrival -14.2 ps and flit +16.8 ps against 1.2, flit tree 303.2 ps; dropped
+     - not read
+     - +48.4 (ECO's own extraction, func)
+     - not read
+     - +15.1 (ECO's own extraction)
+     - not read
+     - 0
+     - 98,146 logic cells
+     - not read
    * - `r2-close-2 <r2-close-2.rst>`_
      - a4c2ed6
      - final (routed, ECO) of release 2.0 after the fourth power attempt: the kit's hold buffers, no SLVT in the repairs after the tree, a 50 ps setup margin, the scan_clk root at its port, lane port branches one level shorter, the scan enable tree rebuilt and the port buffers back to BUFx2; 281.09 mW, port arrivals within 10 ps, SLVT 5.6%
