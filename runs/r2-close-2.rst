@@ -7,10 +7,12 @@ lane port registers' mean clock arrival 10.5 ps (SS) and 10.1 ps (FF) after
 release 1.2's against the bound of 10 ps, and the CRC path at +33.8 ps of setup
 slack against the 40 ps that the recovery rules keep on flit_clk. Every trial
 below is a full run of ``make r2-final`` (5 to 7 minutes on 8 threads) in a
-scratch clone, judged with sign-off runs of its own (``--only power`` and
-``--only slack,electrical``, and ``clocks`` where named), ``make
-port-arrivals`` on the trial's sign-off parasitics and the project's
-check-clocks and check-vt. The trials' folders are scratch and not kept.
+scratch clone. Where the table gives their figures, they come from sign-off
+runs of the trial's own (``--only power`` and ``--only slack,electrical``,
+and ``clocks`` where named), ``make port-arrivals`` on the trial's sign-off
+parasitics and the project's check-clocks and check-vt; a trial marked not
+run had no power run, and its other figures come from the flow and those
+checks. The trials' folders are scratch and not kept.
 
 Where the hold buffers go
 -------------------------
