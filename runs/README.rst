@@ -608,3 +608,14 @@ signoff-4 on), and the last column the utilization of the final layout.
      - 0
      - 99,301 logic cells
      - 64.3%
+   * - `ci-11 <ci-11.rst>`_
+     - 23c0e2d
+     - landing check from a clean clone with the final flow of release 2.0, passed (41 min); releases 1.0 to 1.2 at their checksums, 2.0 final DEF 11a57c1b...
+     - +54.0 / 0 (flow's own extraction, 2.0)
+     - +50.9 / 0
+     - not read
+     - +15.1
+     - 0
+     - 0
+     - 99,301 logic cells
+     - 64.3%

@@ -215,9 +215,9 @@ the flow of release 2.0 at full size through detailed routing and its final
 report, with the sign-off's early constraint check on its placement, the
 floorplan and flow checks and the equivalence proof of its netlist against
 the RTL. The project's own checks each come with a bad case that must fail.
-`make ci` passed from a clean checkout of commit c512b58 in 55 minutes,
-beside other runs (runs/ci-10.rst), with the final DEF of release 2.0 equal
-to that of signoff-9; it was not run by hand on the flow of a4c2ed6.
+`.ci/run` passed from a clean checkout of commit 23c0e2d (the flow of
+a4c2ed6) in 41 minutes (runs/ci-11.rst), with releases 1.0 to 1.2 at their
+checksums and the final DEF of release 2.0 equal to that of signoff-10.
 
 Outside CI, `make model` runs the replay protocol models, and `make signoff`
 builds whatever the build lacks up to the GDS and hand-off views of release
