@@ -7,7 +7,7 @@ POWER_JOBS ?= 4
 POWER_STEM = $(basename $(notdir $(POWER_CONFIG)))
 POWER_TIMER ?= openroad -exit -no_splash -threads 1
 
-.PHONY: power-configs power-windows power-breakdown
+.PHONY: power-configs power-windows power-breakdown power-bound
 
 # a copy of the release's configuration for each other window
 power-configs: $(foreach window,$(filter-out x16,$(POWER_WINDOWS)),signoff/power/$(POWER_STEM)_$(window).toml)
@@ -33,3 +33,14 @@ power-breakdown:
 	python3 flow/power_breakdown.py $(POWER_RUN) --config $(POWER_RUN_CONFIG) --timer "$(POWER_TIMER)" > $(POWER_RUN)/breakdown.txt \
 	  || { cat $(POWER_RUN)/breakdown.txt; exit 1; }
 	cat $(POWER_RUN)/breakdown.txt
+
+# The most that threshold and size recovery can give on the layout of a run with the power check
+# (flow/power_vt_bound.tcl): the cells are swapped in the sign-off's own power session, timing unseen.
+POWER_BOUND_CORNER ?= SS
+
+power-bound:
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 POWER_RUN=$(abspath $(POWER_RUN)) POWER_CORNER=$(POWER_BOUND_CORNER) \
+	  $(POWER_TIMER) flow/power_vt_bound.tcl > $(POWER_RUN)/bound.log 2>&1 || { tail -5 $(POWER_RUN)/bound.log; exit 1; }
+	@grep -q "^VT BOUND DONE" $(POWER_RUN)/bound.log || { echo "power-bound: the session did not finish"; tail -5 $(POWER_RUN)/bound.log; exit 1; }
+	grep -E "^(PORT CELLS|CELLS|STEP|BOUND)" $(POWER_RUN)/bound.log > $(POWER_RUN)/bound.txt
+	cat $(POWER_RUN)/bound.txt

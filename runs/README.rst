@@ -619,3 +619,14 @@ signoff-4 on), and the last column the utilization of the final layout.
      - 0
      - 99,301 logic cells
      - 64.3%
+   * - `power-4 <power-4.rst>`_
+     - a4c2ed6
+     - the most that threshold and size recovery could give on the final layout of release 2.0, timing unseen (make power-bound on signoff-10): thresholds 4.42 mW, sizes 1.28 mW more, against the 5.09 mW that the goal lacks; the macro clock edges at their floor
+     - no new layout
+     - no new layout
+     - no new layout
+     - no new layout
+     - no new layout
+     - no new layout
+     - no change
+     - 64.3%
