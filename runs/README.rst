@@ -15,7 +15,7 @@ the spare cells in black (``make eco-picture``). signoff.csv holds the
 figures of the last whole sign-off run of each configuration, written by its
 ``--record``: the rows named ``txls`` are those of release 1.0 (signoff-3),
 the rows named ``txls-eco`` those of release 1.1, ``txls-eco2`` those of
-release 1.2 and ``txls-r2`` those of release 2.0 (signoff-10). floorplan-1.2.png is the picture of release 1.2, with the three
+release 1.2 and ``txls-r2`` those of release 2.0 (signoff-10, written again unchanged by signoff-11). floorplan-1.2.png is the picture of release 1.2, with the three
 spare cells that its fix uses in red (``make eco2-picture``), and
 floorplan-2.0.png that of release 2.0, with its 36 macro clock gates ringed
 (``make r2-picture``). The cells
@@ -629,4 +629,15 @@ signoff-4 on), and the last column the utilization of the final layout.
      - no new layout
      - no new layout
      - no change
+     - 64.3%
+   * - `signoff-11 <signoff-11.rst>`_
+     - 8411245
+     - make signoff from a clean clone (73 min): releases 1.0 to 2.0 rebuilt to their checksums, the whole sign-off of 2.0 with --record gave the verdict and figures of signoff-10 (SIGNOFF OPEN, only the power goal open), and every own check passed
+     - +62.7 / 0 (sign-off, worst of every clock)
+     - (in the lane_clk figure)
+     - (in the lane_clk figure)
+     - +11.2 (FF)
+     - 0
+     - 0
+     - 99,301 logic cells
      - 64.3%

@@ -48,7 +48,8 @@ Every cell below the two upper tree levels in RVT and every logic cell at
 the smallest drive that the flow allows would take the layout to 275.39 mW,
 0.61 mW under the goal. Thresholds alone give at most 4.42 mW, less than the
 5.09 mW that the goal lacks. The goal could therefore be met by recovery only
-if nearly all of the bound were kept, and the timing leaves far less of it:
+if nearly all of the bound (89%) were kept. No timing was run on it, but the
+layout gives reasons to expect far less:
 
 - The clock buffers are the largest part (2.28 mW), but the flit tree is
   281.2 ps long in func mode against its bound of 290 ps (check-clocks,

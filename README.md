@@ -49,10 +49,15 @@ save, and the router's power recovery took its own change back each time.
 Every own check of 2.0 passed on the same build: the mean clock arrival at
 the port registers stays within 10 ps of 1.2's (lane -8.2 ps at SS and -1.4
 ps at FF, flit +3.4 and +5.8 ps), every setup path keeps the 4% that the
-recovery rules ask, and the SLVT share is 5.6%. The sign-off ran in the
-scratch clone of the closure trials and not from a clean checkout, `make
-signoff` was not run on this commit, and `signoff run --release` was not run,
-since it refuses the open row.
+recovery rules ask, and the SLVT share is 5.6%. `make signoff` in a clean
+clone of 8411245 rebuilt releases 1.0 to 2.0 to their checksums and gave the
+same verdict and figures in 73 minutes (runs/signoff-11.rst). `signoff run
+--release` was not run, since its release bars fail the open row. With timing
+unseen, threshold recovery could give at most 4.42 mW on this layout and size
+recovery 1.28 mW more, against the 5.09 mW missing, and every macro clock edge
+in the window is a read or write that the function needs (runs/power-4.rst).
+The goal would need 89% of that bound, with the flit tree 8.8 ps from its
+limit; no recovery run on 2.0 has tried it.
 
 **Release 1.2** is the layout that commit a88411a builds (signoff-7,
 release-3), **release 1.1** the one that commit 74699f1 builds (signoff-5,
@@ -75,7 +80,7 @@ The testbench is that of release 1.2, locked, and `make fold-check` holds
 rtl/, tb/, model/ and design.json to the patched copy that the build of 1.2
 makes, apart from the nine RTL files that 2.0 changes (runs/rtl-3.rst).
 
-| target | specification | release 1.0 (signoff-3, 333ff18) | release 1.1 (signoff-5, 74699f1) | release 1.2 (signoff-7, a88411a) | release 2.0 (signoff-10, a4c2ed6) | source |
+| target | specification | release 1.0 (signoff-3, 333ff18) | release 1.1 (signoff-5, 74699f1) | release 1.2 (signoff-7, a88411a) | release 2.0 (signoff-10 and -11, a4c2ed6) | source |
 |---|---|---|---|---|---|---|
 | setup, all clocks (5% OCV, with uncertainty) | 0 ps slack | +28.8 ps (SS) | +28.8 ps (SS) | +28.8 ps (SS) | +62.7 ps (SS) | sign-off slack |
 | hold | 0 ps slack | +13.7 ps (FF) | +13.7 ps (FF) | +13.7 ps (FF) | +11.2 ps (FF) | sign-off slack |
@@ -135,7 +140,12 @@ Open and not checked:
   from 4.35 to 2.33 mW, while the repairs of each new layout took back what
   leaner thresholds and clock trees saved, and the router's power recovery
   took its own change back every time; a threshold recovery tried on 1.2 gave
-  1.0 mW (runs/recover-1.rst) and was not run on 2.0.
+  1.0 mW (runs/recover-1.rst) and was not run on 2.0. On the final layout,
+  every cell below the two upper clock tree levels in RVT and every logic
+  cell at its smallest allowed drive would give 5.70 mW with timing unseen,
+  thresholds alone 4.42 mW (runs/power-4.rst, make power-bound), so the goal
+  would need nearly all of a bound that the clock tree's 8.8 ps of room and
+  the setup margins leave far from reach.
 - The port arcs and pin capacitances of the models moved on most ports
   against release 1.2, since the port cells are placed anew and the lane port
   registers see the clock 8.2 ps earlier at SS (doc/integration.rst, Release
@@ -144,12 +154,10 @@ Open and not checked:
 - Sign-off hold is +11.2 ps at FF (release 1.2: +13.7 ps), and the lane
   port registers' mean arrival is 8.2 ps from 1.2's at SS, 1.8 ps inside its
   bound.
-- The whole sign-off of the final layout ran in the scratch clone of the
-  closure trials, not from a clean checkout through ``make signoff``, and
-  ``signoff run --release`` was not run, since the power goal is open
-  (runs/signoff-10.rst). `make r2-final` in a clean clone of 04c528a, with
-  an empty HOME, built the same final DEF as the scratch build (SHA-256
-  11a57c1b...) in about 7 minutes.
+- ``signoff run --release`` was not run, since its release bars fail the
+  open power row. ``make signoff`` ran to its end in a clean clone of
+  8411245 (runs/signoff-11.rst): SIGNOFF OPEN with only the power goal open,
+  and every own check passed.
 - The SRAMs have only abstract and typical views, so their timing, power and
   drop figures and the hand-off models' arcs through them are estimates. The
   kit has no antenna rules and no LVS deck for devices.
