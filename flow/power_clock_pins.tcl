@@ -1,21 +1,5 @@
-set platform $::env(PLATFORM_DIR)
-set run $::env(POWER_RUN)
-set corner $::env(POWER_CORNER)
-
 # the sign-off's libraries, layout, parasitics, port loads and activity
-foreach lib [concat [glob $platform/lib/NLDM/asap7sc7p5t_*_{R,L,SL}VT_${corner}_nldm_2{11120,20122,20123}.lib*] \
-    [glob $run/power/macro*.lib]] {
-  read_liberty $lib
-}
-read_db $run/layout/final.odb
-set divider [lindex [exec grep -m1 DIVIDER $run/parasitics/$corner.spef] 1]
-sta::set_path_divider $divider
-read_spef $run/parasitics/$corner.spef
-sta::set_path_divider /
-set_cmd_units -time ns -capacitance pF -resistance kOhm
-source $run/power/ports.sdc
-namespace eval ::so {}
-source $run/activity/activity.tcl
+source [file join [file dirname [info script]] power_session.tcl]
 
 # Every pin of a register or macro but its clock keeps its duty and stops toggling, so what is left of
 # the instance's internal power is the energy that its clock pins draw.

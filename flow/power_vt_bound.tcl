@@ -1,26 +1,11 @@
-# The most that threshold recovery can give on a layout: the sign-off's power
-# session (libraries, layout, parasitics, port loads, activity) is loaded, the
-# cells are set to higher thresholds step by step, and the power is added up
-# again after each step. A threshold swap changes no logic and no net, so the
-# activity stays exact. Timing is not looked at: a step is a bound, not a
-# recovery that could be kept.
-set platform $::env(PLATFORM_DIR)
-set run $::env(POWER_RUN)
-set corner $::env(POWER_CORNER)
-
-foreach lib [concat [glob $platform/lib/NLDM/asap7sc7p5t_*_{R,L,SL}VT_${corner}_nldm_2{11120,20122,20123}.lib*] \
-    [glob $run/power/macro*.lib]] {
-  read_liberty $lib
-}
-read_db $run/layout/final.odb
-set divider [lindex [exec grep -m1 DIVIDER $run/parasitics/$corner.spef] 1]
-sta::set_path_divider $divider
-read_spef $run/parasitics/$corner.spef
-sta::set_path_divider /
-set_cmd_units -time ns -capacitance pF -resistance kOhm
-source $run/power/ports.sdc
-namespace eval ::so {}
-source $run/activity/activity.tcl
+# The most that threshold and size recovery can give on a layout: the
+# sign-off's power session (libraries, layout, parasitics, port loads,
+# activity) is loaded, the cells are set to higher thresholds and then to
+# smaller drives step by step, and the power is added up again after each
+# step. A threshold swap changes no logic and no net, so the activity stays
+# exact. Timing is not looked at: a step is a bound, not a recovery that could
+# be kept.
+source [file join [file dirname [info script]] power_session.tcl]
 
 set block [ord::get_db_block]
 

@@ -26,7 +26,10 @@ keeps in SLVT with the controllers; the levels are counted from each
 controller, through the clock gates.
 
 ``make power-bound`` ran on the folder of signoff-10 with ``openroad`` on 2
-threads (about 25 minutes; bound.txt of that folder is below). The powers
+threads (about 25 minutes; bound.txt of that folder is below), and again,
+once the session's loading had moved to flow/power_session.tcl, on the folder
+of signoff-11 (the same layout from a clean clone), which wrote the same
+bound.txt. The powers
 leave out the macros' fixed 96 mW, which is why they start at 185.09 mW:
 
 .. code-block:: text

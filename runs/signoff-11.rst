@@ -28,7 +28,9 @@ Figures (report.json), equal to those of signoff-10: setup +62.7 ps and hold
 +11.2 ps (shift, FF) over all modes and corners, clock skew 37.1 ps, port
 skew 18.8 ps, clock slew 31.6 ps, static drop 2.36% (14.9 mV), mutants 100%
 and 90% in control, 281.09 mW. ``--record`` wrote the same figures to
-runs/signoff.csv, which was left unchanged.
+runs/signoff.csv, which was left unchanged. ``make power-breakdown`` on this
+run's folder gave the table of runs/power-3.rst to the hundredth of a mW, and
+``make power-bound`` the bound of runs/power-4.rst.
 
 The project's checks that ``make signoff`` runs after the sign-off all
 passed, and each bad case failed as it must:
