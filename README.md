@@ -143,9 +143,10 @@ Open and not checked:
   1.0 mW (runs/recover-1.rst) and was not run on 2.0. On the final layout,
   every cell below the two upper clock tree levels in RVT and every logic
   cell at its smallest allowed drive would give 5.70 mW with timing unseen,
-  thresholds alone 4.42 mW (runs/power-4.rst, make power-bound), so the goal
-  would need nearly all of a bound that the clock tree's 8.8 ps of room and
-  the setup margins leave far from reach.
+  thresholds alone 4.42 mW (runs/power-4.rst, make power-bound). The goal
+  would need 89% of that bound, while the flit tree has 8.8 ps of room and
+  every path must keep its setup margin; no recovery with timing was run on
+  2.0 to measure how much of it holds.
 - The port arcs and pin capacitances of the models moved on most ports
   against release 1.2, since the port cells are placed anew and the lane port
   registers see the clock 8.2 ps earlier at SS (doc/integration.rst, Release
