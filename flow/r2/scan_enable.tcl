@@ -9,6 +9,11 @@
 # the cells have after the clock tree: sinks are halved across the wider side of
 # their box down to clusters of at most 24, each with a buffer at its centre,
 # and so on up to a single buffer beside the port buffer.
+#
+# The clustering and the buffer placement repeat those of flow/scan_stitch.tcl
+# on purpose: the stitch script is shared with releases 1.0 to 1.2, which must
+# rebuild byte for byte, so release 2.0 takes its own copy instead of a change
+# to that file.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
