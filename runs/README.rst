@@ -641,3 +641,14 @@ signoff-4 on), and the last column the utilization of the final layout.
      - 0
      - 99,301 logic cells
      - 64.3%
+   * - `ci-12 <ci-12.rst>`_
+     - 908a81d
+     - landing check from a clean clone, passed (40 min); releases 1.0 to 1.2 at their checksums, 2.0 final DEF 11a57c1b...
+     - not read
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0
+     - 99,301 logic cells
+     - 64.3%
