@@ -648,7 +648,7 @@ signoff-4 on), and the last column the utilization of the final layout.
      - not read
      - not read
      - not read
-     - 0
-     - 0
+     - not read
+     - not read
      - 99,301 logic cells
      - 64.3%
