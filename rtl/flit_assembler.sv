@@ -37,6 +37,10 @@ module flit_assembler (
   logic [9:0]    next_seq;
   logic [9:0]    next_seq_after;
   logic [9:0]    window_count;
+  logic          window_full;
+  logic          take_sequenced;
+  logic [9:0]    taken_seq;
+  logic [9:0]    outstanding;
   logic [47:0]   dlp_sent;
   logic          half_clk;
 
@@ -71,7 +75,7 @@ module flit_assembler (
 
   // flit sequencing
   assign unsequenced = dlp_data[15];
-  assign emit_first = pipe_enable && !second_half && dlp_valid && (unsequenced || (area_ready && !flit_dlp_full));
+  assign emit_first = pipe_enable && !second_half && dlp_valid && (unsequenced || (area_ready && !window_full));
   assign emit_second = pipe_enable && second_half;
   assign dlp_ready = emit_second;
 
@@ -97,6 +101,11 @@ module flit_assembler (
   // An unsequenced FLIT carries the number that the next sequenced FLIT will
   // get, so that the far end can tell a replayed ACK field from a newer one.
   assign dlp_sent = {dlp_data[47:10], next_seq};
+  // flit_dlp_full counts a sequenced transfer from the edge that takes it, so one that waits in the DLP
+  // skid buffer counts as accepted, and it rises at the edge that takes the 128th. The gate of a
+  // sequenced FLIT keeps the window of formed FLITs.
+  assign take_sequenced = flit_dlp_valid && flit_dlp_ready && !flit_dlp_data[15];
+  assign outstanding = taken_seq - 10'd1 - acked_seq;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -116,7 +125,17 @@ module flit_assembler (
       end else if (seq_error_clear) begin
         seq_error <= 1'b0;
       end
-      flit_dlp_full <= window_count == 10'd128;
+      flit_dlp_full <= take_sequenced ? outstanding >= 10'd127 : outstanding >= 10'd128;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      taken_seq <= '0;
+      window_full <= 1'b0;
+    end else begin
+      taken_seq <= taken_seq + 10'(take_sequenced);
+      window_full <= window_count == 10'd128;
     end
   end
 
