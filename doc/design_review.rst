@@ -113,19 +113,28 @@ Findings
      - A flit-only reset in the middle of a FLIT at x1 restarts the lane side
        mid-FLIT and breaks FLIT framing for good.
      - high
-     - The lane side finishes the FLIT it is sending from entries that the
-       write side no longer changes, then clears its pointer at the FLIT
-       boundary. The flit reset's minimum length covers an x1 FLIT.
+     - The lane side sends whole every FLIT that it has taken from the
+       FIFO, from entries that the write side no longer changes, then clears
+       its pointer after the last read. The flit reset's minimum length
+       covers an x1 FLIT.
      - bench run ``test=flit_reset`` (flit resets part way through a FLIT
        at x1 and x4)
    * - S3
      - Two ends with full windows can never send each other ACKs, because
        DLP transfers are refused while the window is full.
      - high
-     - flit_dlp_ready no longer depends on the window. Unsequenced FLITs are
-       taken while flit_dlp_full is 1 and carry the ACKs.
+     - flit_dlp_ready does not depend on the window. Unsequenced FLITs are
+       taken while flit_dlp_full is 1 and carry the ACKs. flit_dlp_full
+       counts each sequenced transfer from the edge that takes it, so a
+       link layer that follows it never leaves a sequenced transfer waiting
+       ahead of them.
      - Murphi link model with both directions (counterexample 23), bench
-       run ``test=fifo`` (unsequenced FLITs while the window is full)
+       run ``test=fifo``. That run sends unsequenced FLITs while the window
+       is full, and has a step at x16 and at x8 with a link layer that
+       offers a sequenced transfer whenever it sampled flit_dlp_full 0 and
+       flit_dlp_ready 1 and gets no ACK. The step checks flit_dlp_full from
+       the edge after the 128th transfer and that the unsequenced transfers
+       that follow reach the lanes.
    * - S4
      - An APB reset during a pending resend loses it, and the lanes stay
        idle for good.
@@ -141,10 +150,14 @@ Findings
      - high
      - test_mode is synchronized on both sides, the fast side waits 10 ns
        after the shift side reads off, and the shift gate opens two scan_clk
-       cycles after the fast side reads off.
-     - clock controller simulation (tests/occ_tb.sv): capture requests and
-       mode changes at swept phases, and test_mode changing within the
-       functional and the capture wait
+       cycles after the fast side reads off. The controller's own reset acts
+       only in functional mode, so a capture request gets its two pulses
+       whatever the domain reset holds.
+     - clock controller simulation (``make occ-sim``, tests/occ_tb.sv):
+       capture requests and mode changes at swept phases, test_mode
+       changing within the functional and the capture wait, and captures
+       with each reset held low through the request or changing around it,
+       expecting two pulses per domain
 
    * - M1
      - Found by the replay link model: a replayed FLIT carries a stale ACK
@@ -161,7 +174,9 @@ Findings
        two ends with full windows deadlock.
      - high
      - Unsequenced FLITs (case S3).
-     - Murphi link model (counterexample 23), bench run ``test=fifo``
+     - Murphi link model (counterexample 23), bench run ``test=fifo`` (the
+       step of case S3 with a link layer that follows flit_dlp_full and
+       gets no ACK)
 
 Release 1.1: STATUS clear
 -------------------------

@@ -139,8 +139,9 @@ reset        minimum length effect
 lane_rst_n   32 ns          lane striper and staging FIFO cleared, lanes
                             idle until the configuration is resent
 flit_rst_n   64 ns          FLIT side, replay state and FIFO cleared, the
-                            sequence restarts at 0, the lanes finish the
-                            FLIT they are sending and then send IDLE FLITs
+                            sequence restarts at 0, the lanes send the
+                            FLITs already taken from the FIFO and then
+                            IDLE FLITs (Interface, Resets)
 apb_rst_n    40 ns          APB registers back to their reset values,
                             the applied copies in the other domains kept
 ============ ============== ============================================
@@ -148,8 +149,10 @@ apb_rst_n    40 ns          APB registers back to their reset values,
 Asserted together, each reset needs its own minimum length.
 While a domain is in reset its inputs take no transfer: flit_tlp_ready and
 flit_dlp_ready are 0, ACK and NAK are ignored and apb_pready is 0. In test
-mode the synchronizers pass the port resets straight through, and the tester
-holds them inactive while it shifts.
+mode the synchronizers of the domains pass the port resets straight to the
+registers, so a test pattern sets them like any other input (Test). The
+clock controllers keep their own synchronizers in test mode, but their reset
+acts only in func mode.
 
 Test
 ----
@@ -172,14 +175,17 @@ runs as follows:
 1. With scan_clk low, set test_mode to 1. The fast controllers stop their
    functional clocks and hand the trees to scan_clk at least two scan_clk
    cycles later.
-2. Shift with scan_en at 1 and scan_clk at up to 100 MHz. scan_in may change
-   up to 5 ns after a rising edge, and scan_out is valid 5 ns before the next
-   one. The longest chain takes 533 cycles.
-3. Capture: drop scan_en half a scan_clk period after a rising edge and hold
-   it low for at least 40 ns with scan_clk stopped or running. Each fast
-   domain gets exactly two pulses of its own functional clock, and the APB
-   domain one scan_clk edge for each scan_clk period. Raise scan_en again for
-   at least four cycles of the slower fast clock before the next request.
+2. Shift with scan_en at 1, the three resets at 1 and scan_clk at up to
+   100 MHz. scan_in may change up to 5 ns after a rising edge, and scan_out
+   is valid 5 ns before the next one. The longest chain takes 533 cycles.
+3. Capture: set the resets that the pattern needs from a rising scan_clk
+   edge before scan_en falls, and hold them steady until after the last
+   capture pulse. Drop scan_en half a scan_clk period after a rising edge
+   and hold it low for at least 40 ns with scan_clk stopped or running. Each
+   fast domain gets exactly two pulses of its own functional clock whatever
+   its reset holds, and the APB domain one scan_clk edge for each scan_clk
+   period. Raise scan_en again for at least four cycles of the slower fast
+   clock before the next request.
 4. Leave test mode with scan_clk low. The functional clocks return 10 ns
    after the controllers see test_mode at 0.
 
@@ -404,12 +410,16 @@ mostly because each RAM's clock pin now passes a clock gate that opens only
 for a read or a write (Specification, Macro clock gates). It is a drop-in
 replacement. For the chip it changes the following, and nothing else:
 
-- Function, interface and test session are those of release 1.2. The RAM
-  clock gates change no output. In shift mode every RAM still sees every
+- Function, interface and test session are those of release 1.2 except at two
+  points. flit_dlp_full rises at the edge that takes the 128th unacknowledged
+  sequenced transfer (Interface, FLIT input). A capture request gives each
+  fast domain its two pulses whatever lane_rst_n and flit_rst_n hold, so a
+  pattern may keep a domain in reset through a capture (Interface, Test). The
+  RAM clock gates change no output. In shift mode every RAM still sees every
   scan_clk edge, and in capture mode a RAM sees the capture pulses in which
-  the enable register of its gate holds 1. The enable registers are scan
-  flops on the chains of their domain, so the pattern generator must take
-  the chains of the new netlist.
+  the enable register of its gate holds 1. The enable registers are scan flops
+  on the chains of their domain, so the pattern generator must take the chains
+  of the new netlist.
 - Outline, pins, pin order, the M8 and M9 grid and the bump sites are those
   of release 1.2. The sign-off's frozen check of the configuration of 2.0
   compares the final DEF with that of release 1.2 on ports, pins, pin order,

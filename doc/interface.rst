@@ -21,7 +21,7 @@ flit_dlp_data[47:0]      in  flit_clk  DLP bytes 236 to 241, [9:0] sequence,
                                        [15] unsequenced
 flit_dlp_valid           in  flit_clk  DLP transfer offered
 flit_dlp_ready           out flit_clk  DLP transfer taken when valid and ready are 1
-flit_dlp_full            out flit_clk  128 sequenced FLITs are outstanding
+flit_dlp_full            out flit_clk  128 sequenced transfers are unacknowledged
 flit_clk                 in            1.0 GHz
 flit_rst_n               in            flit domain reset, active low, asynchronous
 ack_valid                in  flit_clk  ACK or NAK from the receive link layer
@@ -92,11 +92,17 @@ in which case the rest of the area is zero and the next beat starts a new
 area.
 
 flit_dlp_ready is 1 when the block has room to hold a DLP transfer. It does
-not depend on the window. flit_dlp_full is 1 while 128 sequenced FLITs are
-accepted and unacknowledged. A sequenced transfer taken while
-flit_dlp_full is 1 waits in the block, and every transfer behind it waits
-too, until an ACK or NAK opens the window. The link layer offers only
-unsequenced transfers while flit_dlp_full is 1.
+not depend on the window. flit_dlp_full comes from a register and counts
+every sequenced transfer from the flit_clk edge that takes it, including
+transfers that still wait inside the block. It is 1 from the edge that takes
+the 128th sequenced transfer not yet acknowledged, and it rises only at an
+edge that takes a sequenced transfer. The link layer holds an offered
+transfer until it moves, so a sequenced transfer offered while flit_dlp_full
+is 0 is taken before flit_dlp_full can rise.
+
+The link layer offers only unsequenced transfers while flit_dlp_full is 1.
+A sequenced transfer taken beyond the 128th waits in the block, and every
+transfer behind it waits too, until an ACK or NAK opens the window.
 
 Sequence numbers must run 0, 1, 2 and on after a flit-domain reset. A
 sequenced transfer with another number sets STATUS.SEQ_ERROR and is sent
@@ -111,8 +117,9 @@ ACK and NAK
 -----------
 
 ack_valid, ack_nak and ack_seq are sampled at every rising flit_clk edge
-and carry at most one ACK or NAK per cycle. The outcome is given by the
-replay rules of the specification and summarized here.
+and carry at most one ACK or NAK per cycle. An ACK or NAK sampled at a
+flit_clk edge is judged in the cycle that follows that edge. The outcome is
+given by the replay rules of the specification and summarized here.
 
 =========================================== ======================================
 case                                        outcome
@@ -242,6 +249,9 @@ two writes closer than a transfer                the later values arrive, order 
 APB reset alone                                  registers reset, applied copies unchanged
 APB reset during a resend that a domain awaits   resend completes after the APB reset with
                                                  the reset values
+write of LINK_WIDTH, SKP_INTERVAL or             applied if its domain captured the transfer
+REPLAY_TIMEOUT that an APB reset interrupts      before apb_rst_n fell, dropped otherwise
+                                                 (the applied copy keeps its value)
 access in the first cycle after apb_rst_n        completes normally
 access in the first cycle after a lane or flit   completes normally, the write reaches the
 reset                                            domain after its resend
@@ -280,10 +290,12 @@ Resets
 ======== ============ ============================================================
 reset    minimum      effect seen at the ports
 ======== ============ ============================================================
-lane     32 ns        lanes idle, FIFO cleared, FLITs in it resent by NAK or timeout
-flit     64 ns        ready outputs 0, ACK/NAK ignored, lanes finish their FLIT and
-                      send IDLE FLITs, sequence numbers restart at 0, STATUS errors
-                      cleared
+lane     32 ns        lanes idle, FIFO cleared, sequenced FLITs in it resent by
+                      NAK or timeout and unsequenced ones lost
+flit     64 ns        ready outputs 0, ACK/NAK ignored, lanes send the FLITs
+                      already taken from the FIFO (the last starting at most 9
+                      lane_clk cycles after flit_rst_n falls) and then IDLE FLITs,
+                      sequence numbers restart at 0, STATUS errors cleared
 apb      40 ns        apb_pready 0, registers reset, applied copies unchanged
 ======== ============ ============================================================
 
@@ -297,6 +309,13 @@ full clock pulses at its own rate, and the APB domain gets scan_clk. scan_en
 must stay low for at least 40 ns and then high for at least 4 cycles of the
 slower fast clock before the next request. scan_clk is held low while
 test_mode is 0.
+
+In shift and capture modes each port reset reaches the registers of its
+domain directly, around its synchronizer, so a test pattern can set
+lane_rst_n, flit_rst_n and apb_rst_n. A reset that a capture uses must be
+set before scan_en falls and held steady until after the last capture pulse.
+Each fast domain gets its two capture pulses whatever lane_rst_n and
+flit_rst_n hold.
 
 Every RAM clock pin is clocked at each scan_clk edge in shift mode. In
 capture mode a RAM clock pin gets its domain's pulses only while the scanned

@@ -120,7 +120,19 @@ transfer whose number differs sets the sticky STATUS.SEQ_ERROR bit, and the
 assembler writes the expected number into flit_dlp_data[9:0] before the CRC
 is computed. FLIT rows, the replay window and the sequence numbers on the
 wire therefore stay contiguous. The check and the advance of X happen when
-half 1 is formed. flit_dlp_full is registered and may fall up to three
+half 1 is formed.
+
+flit_dlp_full counts at the ports. The count T of sequenced transfers taken
+(Replay buffer) advances at every rising flit_clk edge at which flit_dlp_valid
+and flit_dlp_ready are both 1 for a sequenced transfer, so a transfer that
+still waits in the skid buffer counts as taken. flit_dlp_full is a register,
+loaded at each edge with (T - 1 - A) mod 1024 >= 128, where T already includes
+a transfer taken at that edge. It is therefore 1 from the edge that takes the
+128th unacknowledged sequenced transfer, and it rises only at an edge that
+takes a sequenced transfer. The link layer holds an offered transfer until it
+moves, so a sequenced transfer offered while flit_dlp_full is 0 is taken
+before flit_dlp_full can rise, and a link layer that samples flit_dlp_full
+after each edge never offers a 129th. flit_dlp_full may fall up to three
 cycles after the ACK that opens the window arrives at the ports.
 
 CRC and FEC pipeline
@@ -157,13 +169,20 @@ name      meaning                                               reset
 acked A   last acknowledged sequence number (oldest is A + 1)   1023
 newest N  last FLIT whose half 1 was written to the replay RAM  1023
 next X    number that the next sequenced FLIT will carry        0
+taken T   sequenced DLP transfers taken at the ports, modulo    0
+          1024
 ========= ===================================================== =======
 
-FLIT s is stored in rows {s[6:0], 0} and {s[6:0], 1}. At most 128 sequenced
-FLITs are accepted and unacknowledged, counting those still in the pipeline
-((X - 1 - A) mod 1024 <= 128). While 128 are outstanding, flit_dlp_full is 1
-and a sequenced DLP transfer waits in the assembler. Unsequenced transfers
-still pass.
+FLIT s is stored in rows {s[6:0], 0} and {s[6:0], 1}. A link layer that
+follows flit_dlp_full (Sequence check) has at most 128 sequenced transfers
+taken at the ports and unacknowledged, counting those still in the skid
+buffer and the pipeline ((T - 1 - A) mod 1024 <= 128). The assembler forms
+a sequenced FLIT only while fewer than 128 formed FLITs are unacknowledged,
+so (X - 1 - A) mod 1024 <= 128 holds whatever the link layer does. Every
+formed FLIT was taken first, so a sequenced transfer waits at the head of
+the assembler only when the link layer offered it while flit_dlp_full was 1.
+Every transfer behind it then waits too. While flit_dlp_full is 1,
+unsequenced transfers still pass.
 
 Rules, with ACK or NAK number S:
 
@@ -182,9 +201,9 @@ Rules, with ACK or NAK number S:
    ((N - A) mod 1024 > 0) and no replay is in progress. An ACK or NAK that
    makes progress, the start of every replay, and having nothing outstanding
    clear it. When it reaches REPLAY_TIMEOUT, A + 1 to N are replayed.
-#. An ACK or NAK is judged against A and N as they stand at the start of the
-   cycle in which it is evaluated. A FLIT whose half 1 is written in that
-   cycle becomes N at its end.
+#. An ACK or NAK sampled at a flit_clk edge is judged in the cycle that
+   follows that edge, against A and N as they stand at the start of that
+   cycle. A FLIT whose half 1 is written in that cycle becomes N at its end.
 #. A NAK and a timer expiry in one cycle: the NAK is taken. A progressing ACK
    and an expiry in one cycle: the ACK is taken and no replay starts.
 
@@ -451,10 +470,17 @@ test_mode, scan_en and the shift side's off status with two stages each.
   period after a rising scan_clk edge and the shift gate latches it while
   scan_clk is low, so the shift gate passes no pulse after the request.
 
-While the controller's own reset is asserted its gate follows the
-synchronized mode at once, open in functional mode and shut otherwise, so a
-domain reset never stops that domain's clock, which its synchronous resets
-need. The controller's two gates have their test enable tied to 0, because
+The controller's own reset (Resets) acts only while the fast side reads
+functional mode (test_mode 0 and the shift side off). It then opens the gate
+at once and leaves a running functional clock running, so a domain reset
+never stops that domain's clock, which its synchronous resets need. Outside
+functional mode the reset does not act. A capture request is taken and given
+its two pulses whatever the domain reset holds, and without a request every
+state of the fast side leads to off. The shift side has no reset, so shift
+mode gives scan_clk pulses with the reset low. A test pattern can therefore
+hold a domain in reset through a capture.
+
+The controller's two gates have their test enable tied to 0, because
 scan_en on the fast gate would pass the fast clock in shift mode. A capture
 request is taken only while the fast side is off, and test_mode falling
 during the capture wait cancels it. test_mode rising during the functional
@@ -560,8 +586,10 @@ lane_rst_n, flit_rst_n and apb_rst_n are active low and asserted
 asynchronously at the ports. Each is synchronized in every domain that uses
 it by a reset synchronizer that asserts at once and releases after two
 edges of that domain's clock. Registers use synchronous resets. In test mode
-the synchronizers pass the port reset through. Each clock controller has its
-own synchronizer on its free-running clock.
+the synchronizers pass the port reset straight to the registers, so a test
+pattern sets each reset like any other input. Each clock controller has its
+own synchronizer on its free-running clock, which test_mode does not bypass
+and whose reset acts only in functional mode (Clock controllers).
 
 ============ ===================== ==========================================
 reset        minimum length        clears
@@ -581,16 +609,24 @@ apb_pready is 0. A reset of each domain alone does this:
 Lane domain
    The FIFO is cleared on both sides. The flit side keeps its replay state,
    holds FIFO writes while the clear lasts and then drops half-FLITs until
-   the next half 0, so the FIFO restarts on a FLIT boundary. FLITs lost with
-   the FIFO are sent again by NAK or timeout. All lanes are idle until the
-   configuration resend lands.
+   the next half 0, so the FIFO restarts on a FLIT boundary. Sequenced FLITs
+   lost with the FIFO are sent again by NAK or timeout, and unsequenced ones
+   are lost, because they are never stored for replay. All lanes are idle
+   until the configuration resend lands.
 
 Flit domain
-   The assembler, the pipeline and the replay state are cleared and the
-   FIFO write side restarts at entry 0. The lane side finishes the FLIT it
-   is sending from the entries that it holds, which the write side no longer
-   changes, then clears its read pointer at the FLIT boundary and sends IDLE
-   FLITs until the clear ends, so the FLIT framing on the lanes is kept. The
+   The assembler, the pipeline and the replay state are cleared and the FIFO
+   write side restarts at entry 0. The lane side takes no FLIT from the FIFO
+   after the first lane_clk edge that follows the fall of flit_rst_n, and it
+   sends whole every FLIT that it took up to that edge, from entries that the
+   write side no longer changes. It then clears its read pointer after the
+   last read and sends IDLE FLITs until the FIFO holds a whole FLIT again, so
+   the FLIT framing on the lanes is kept. The first word of a FLIT reaches
+   lane_tx_data at the sixth lane_clk edge after the edge that takes it, so
+   the last FLIT starts less than 7 lane_clk cycles after the fall reaches
+   the lane side. The constraints allow the fall 1 ns (1.6 cycles) to get
+   there, so the bound at the port is 9 lane_clk cycles. At x16 that is up
+   to three FLITs after the one on the lanes at the fall. The
    minimum length covers a whole FLIT at x1 (51.2 lane_clk cycles) plus the
    synchronizers and the pipeline.
 
@@ -992,16 +1028,18 @@ three new nets. Their new wires are 147 um long on M2 and M3.
 Release 2.0
 ~~~~~~~~~~~
 
-Release 2.0 is a full-layer revision with the function of release 1.2 and
-less power. It is a drop-in replacement for release 1.2: ports, pins, pin
-order, outline, bump map and power grid are those of release 1.2, and so are
-the mean clock arrivals at the port registers that the chip closed its paths
-against. Placement, the clock trees below the port registers' arrival,
-routing and the spare cells are built anew. The RTL of release 2.0 is the
-RTL of release 1.2 with the macro clock gates (Macro clock gates). The
-sources of release 1.0 stand unchanged in releases/1.0, from which the
-layouts of releases 1.0, 1.1 and 1.2 are rebuilt and held to their final DEF
-checksums.
+Release 2.0 is a full-layer revision of release 1.2 that draws less power. It
+is a drop-in replacement for release 1.2: ports, pins, pin order, outline,
+bump map and power grid are those of release 1.2, and so are the mean clock
+arrivals at the port registers that the chip closed its paths against.
+Placement, the clock trees below the port registers' arrival, routing and the
+spare cells are built anew. The RTL of release 2.0 is the RTL of release 1.2
+with the macro clock gates (Macro clock gates) and two changes at the ports.
+flit_dlp_full counts each sequenced transfer from the edge that takes it
+(Sequence check), and a capture request gets its two pulses whatever the
+domain resets hold (Clock controllers). The sources of release 1.0 stand
+unchanged in releases/1.0, from which the layouts of releases 1.0, 1.1 and 1.2
+are rebuilt and held to their final DEF checksums.
 
 The layout starts from the floorplan of release 1.2. The die and core are
 given explicitly (376.926 x 128.296 um and 2.052, 2.160 to 374.922, 126.090
