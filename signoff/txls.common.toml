@@ -44,12 +44,6 @@ from = ["apb_rst_n"]
 modes = ["func"]
 reason = "asserted at once and released through the reset synchronizers of the apb domain and of its copies in the lane and flit domains"
 
-[[crossing]]
-scheme = "other"
-from = ["lane_rst_n", "flit_rst_n", "apb_rst_n"]
-modes = ["shift", "capture"]
-reason = "test_mode passes each port reset around its synchronizers straight to the registers, and the tester holds it steady from before the capture request until after the last capture pulse"
-
 # configuration to the lane and flit domains
 [[crossing]]
 scheme = "synchroniser"

@@ -17,6 +17,13 @@ synth = "build/eco2/synth/txls_eco2.v"
 def = "build/eco2/final.def"
 gds = "build/txls/orfs/results/asap7/txls/eco2/6_final.gds"
 
+# port resets in test mode
+[[crossing]]
+scheme = "other"
+from = ["lane_rst_n", "flit_rst_n", "apb_rst_n"]
+modes = ["shift", "capture"]
+reason = "test_mode passes each port reset around the synchronizers of the domains straight to their registers, and the tester holds it steady from before the capture request until after the last capture pulse. The clock controllers keep their own reset in test mode, so in these releases a reset held low through a capture request stops that domain's capture pulses"
+
 # error clears to the flit domain
 [[crossing]]
 scheme = "synchroniser"
