@@ -1,9 +1,9 @@
 # The root holds release 2.0. Its sources start as the patched copy that the
-# build of release 1.2 makes (build/eco2/src): the testbench and the model stay equal to it, and
-# only the RTL files named here carry the changes of release 2.0.
+# build of release 1.2 makes (build/eco2/src): the model stays equal to it, and
+# only the RTL and testbench files named here carry the changes of release 2.0.
 R2_CHANGED_RTL = rtl/sram_2c_64x64.sv rtl/sram_sp_256x256.sv rtl/staging_fifo.sv rtl/replay_control.sv \
   rtl/replay_buffer.sv rtl/fec_encoder.sv rtl/lane_read_control.sv rtl/lane_striper.sv rtl/txls.sv \
-  rtl/flit_assembler.sv rtl/clock_controller.sv
+  rtl/flit_assembler.sv rtl/clock_controller.sv tb/txls_tb.sv tb/txls_link_agent.sv tb/README.rst
 FOLD_ROOT ?= .
 
 .PHONY: fold-check fold-check-bad

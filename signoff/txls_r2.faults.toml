@@ -138,6 +138,12 @@ name = "config_sync_one_stage"
 build = "patch -s -p1 --fuzz=0 < tests/faults/config_sync_one_stage.patch"
 fails = "bench:run/test=test_mode,seed=10"
 
+# first error: flit_dlp_full is 0 after the edge that took sequenced transfer
+[[fault]]
+name = "dlp_full_formed"
+build = "patch -s -p1 --fuzz=0 < tests/faults/r2/dlp_full_formed.patch"
+fails = "bench:run/test=fifo,seed=4"
+
 # first error: flit_dlp_ready is 0 after a flit reset with scan_clk edges in shift mode
 [[fault]]
 name = "dlp_ready_late"

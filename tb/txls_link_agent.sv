@@ -26,7 +26,6 @@ module txls_link_agent (
   int since_release = 0;
   int nak_wait = 0;
   int ack_age = 0;
-  int full_late = 0;
   int offered_sequenced = 0;
 
   initial begin
@@ -134,16 +133,16 @@ module txls_link_agent (
     dlp_ready_seen = flit_dlp_ready;
   endtask
 
-  // flit_dlp_full against the window as the bench sees it
+  // flit_dlp_full against the sequenced transfers taken at the ports
+  // The rise is checked against the newest ACK sent, which the block can only have seen later, and the
+  // fall against the ACK of three cycles ago, because flit_dlp_full may fall that late.
   task automatic check_full();
     if (flit_dlp_full && board.sequenced_taken - 1 - board.acked_history[3] < 128)
       board.fail($sformatf("flit_dlp_full is 1 with %0d sequenced FLITs taken and %0d acknowledged",
                            board.sequenced_taken, board.acked_history[3] + 1));
-    if (!flit_dlp_full && board.max_wire - board.acked >= 128) full_late++;
-    else full_late = 0;
-    if (full_late > 3)
-      board.fail($sformatf("flit_dlp_full is 0 with FLITs %0d to %0d outstanding",
-                           board.seq_of(board.acked + 1), board.seq_of(board.max_wire)));
+    if (!flit_dlp_full && board.sequenced_taken - 1 - board.acked >= 128)
+      board.fail($sformatf("flit_dlp_full is 0 after the edge that took sequenced transfer %0d, with %0d acknowledged",
+                           board.sequenced_taken - 1, board.acked + 1));
   endtask
 
   task automatic offer_tlp();

@@ -806,6 +806,43 @@ module txls_tb;
     check_status(16, 0);
   endtask
 
+  // The link agent offers a sequenced transfer whenever it saw flit_dlp_full at 0, with no guard of its
+  // own and no ACK, so the block alone must stop it at 128. check_full watches every edge meanwhile.
+  task automatic window_by_full(int width);
+    int first;
+    int baseline;
+    int outstanding;
+    realtime start;
+
+    board.ack_mode = AckManual;
+    board.window_guard = 0;
+    board.sequenced_limit = -1;
+    first = board.sequenced_taken;
+    traffic(0, 0, 0);
+    for (int i = 0; i < 3000 && !flit_dlp_full; i++) @(negedge flit_clk);
+    if (!flit_dlp_full) board.fail($sformatf("flit_dlp_full never rose at x%0d without an ACK", width));
+    flit_cycles(40);
+    outstanding = board.sequenced_taken - 1 - board.acked;
+    if (outstanding != 128)
+      board.fail($sformatf("%0d sequenced transfers taken without an ACK at x%0d, flit_dlp_full must stop them at 128",
+                           outstanding, width));
+
+    // unsequenced transfers in the full window
+    baseline = board.unsequenced_rx;
+    start = $realtime;
+    board.unsequenced_only = 4;
+    while (board.unsequenced_rx < baseline + 4 && $realtime < start + 3us) @(negedge flit_clk);
+    if (board.unsequenced_rx < baseline + 4)
+      board.fail($sformatf("%0d of 4 unsequenced transfers reached the lanes within 3 us while flit_dlp_full was 1 at x%0d",
+                           board.unsequenced_rx - baseline, width));
+    if (!flit_dlp_full) board.fail("flit_dlp_full dropped without an ACK");
+    $display("%t x%0d: flit_dlp_full stopped the link agent after %0d sequenced transfers, 4 unsequenced FLITs passed",
+             $realtime, width, board.sequenced_taken - first);
+
+    // the receiver acknowledges again and the window drains
+    settle();
+  endtask
+
   task automatic test_fifo();
     int first;
     int baseline;
@@ -840,6 +877,13 @@ module txls_tb;
     board.ack_mode = AckAuto;
     wait_received(baseline, 400);
     settle();
+
+    // the window filled by flit_dlp_full alone, at x16 and x8
+    apb_write(ReplayTimeout, 60000);
+    window_by_full(16);
+    set_width(8);
+    window_by_full(8);
+    set_width(16);
 
     // flit_dlp_full at exactly 127 and 128 outstanding, then unsequenced transfers in a full window
     apb_write(ReplayTimeout, 65535);

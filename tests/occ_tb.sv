@@ -21,6 +21,7 @@ module occ_tb;
   int requests = 400;
   int sweeps = 48;
   int wait_points = 64;
+  int reset_requests = 24;
   int seed = 1;
   int errors = 0;
   int captures_checked = 0;
@@ -272,6 +273,21 @@ module occ_tb;
     captures_checked++;
   endtask
 
+  // domain resets as a test pattern sets them, bit 0 for lane_rst_n and bit 1 for flit_rst_n, 1 asserted
+  function automatic void set_resets(int asserted);
+    lane_rst_n = !asserted[0];
+    flit_rst_n = !asserted[1];
+  endfunction
+
+  function automatic string resets_name(int asserted);
+    case (asserted)
+      1: return "lane_rst_n";
+      2: return "flit_rst_n";
+      3: return "lane_rst_n and flit_rst_n";
+      default: return "no reset";
+    endcase
+  endfunction
+
   // shift cycles: every scan_clk pulse reaches the output, no fast pulse does
   task automatic shift(int cycles, string where);
     int fast_before [DOMAINS];
@@ -282,6 +298,32 @@ module occ_tb;
       scan_cycle();
     end
     expect_counts(fast_before, scan_before, 0, cycles, where);
+  endtask
+
+  // shift cycles with the resets changed at a random point among them
+  task automatic shift_setting_resets(int cycles, int asserted, string where);
+    real change;
+    change = random_delay(2.0 * SCAN_HALF * real'(cycles));
+    fork
+      shift(cycles, where);
+      begin
+        #(change);
+        set_resets(asserted);
+      end
+    join
+  endtask
+
+  // a capture request with the resets changed at a random point from before the request to after its pulses
+  task automatic capture_setting_resets(string where, bit scan_running, int asserted);
+    real change;
+    change = random_delay(6.0 * SCAN_HALF);
+    fork
+      capture(where, scan_running);
+      begin
+        #(change);
+        set_resets(asserted);
+      end
+    join
   endtask
 
   // test_mode rises now, scan_clk starts after scan_start and runs ten cycles
@@ -528,6 +570,7 @@ module occ_tb;
     void'($value$plusargs("requests=%d", requests));
     void'($value$plusargs("sweeps=%d", sweeps));
     void'($value$plusargs("wait_points=%d", wait_points));
+    void'($value$plusargs("reset_requests=%d", reset_requests));
     void'($value$plusargs("seed=%d", seed));
     random_state = 32'h9E3779B9 ^ seed;
     seeded = 1'b1;
@@ -570,6 +613,32 @@ module occ_tb;
       #(random_delay(2.0 * SCAN_HALF));
       shift(1 + next_random() % 3, {where, ", shift"});
       capture(where, next_random() % 4 != 0);
+    end
+
+    // each reset alone and both, asserted in a shift, held over two requests and released in a shift
+    for (int asserted = 1; asserted < 4; asserted++) begin
+      string where;
+      where = $sformatf("%s low", resets_name(asserted));
+      #(random_delay(2.0 * SCAN_HALF));
+      shift_setting_resets(4, asserted, {where, ", asserted in the shift"});
+      capture({where, ", first capture"}, next_random() % 2 == 0);
+      shift(3, {where, ", shift"});
+      capture({where, ", second capture"}, next_random() % 2 == 0);
+      shift_setting_resets(2, 0, {where, ", released in the shift"});
+      capture({where, ", capture after the release"}, next_random() % 2 == 0);
+    end
+
+    // resets falling and rising at random points of capture requests
+    for (int request = 0; request < reset_requests; request++) begin
+      int asserted;
+      string where;
+      asserted = 1 + next_random() % 3;
+      where = $sformatf("reset request %0d, %s", request, resets_name(asserted));
+      #(random_delay(2.0 * SCAN_HALF));
+      shift(1 + next_random() % 3, {where, ", shift before"});
+      capture_setting_resets({where, " falling"}, next_random() % 2 == 0, asserted);
+      shift(1 + next_random() % 3, {where, " low, shift"});
+      capture_setting_resets({where, " rising"}, next_random() % 2 == 0, 0);
     end
     leave_test(1'b1, random_delay(5000.0), random_delay(SCAN_HALF), 0.0, "leaving after captures");
 

@@ -37,7 +37,8 @@ module clock_controller #(
   logic                   fast_gclk;
   logic                   shift_gclk;
 
-  // the controller keeps its own reset even in test mode
+  // The controller's own reset is not bypassed in test mode, and it acts only in functional mode. In
+  // test mode a capture request is taken, and its two pulses given, whatever the domain reset holds.
   reset_synchronizer u_reset_sync (
     .clk       (fast_clk),
     .arst_n    (arst_n),
@@ -57,20 +58,16 @@ module clock_controller #(
   assign capture_request = test_mode_seen && scan_en_before && !scan_en_seen;
 
   // fast side
-  // a reset leaves a running functional clock alone, so that the domain behind it sees its own reset
+  // A reset in functional mode leaves a running functional clock alone, so that the domain behind it
+  // sees its own reset. Outside functional mode the reset does not act: a capture request is taken and
+  // given its two pulses whatever the reset holds, and without a request every state leads to OFF.
   always_ff @(posedge fast_clk) begin
     scan_en_before <= scan_en_seen;
-    if (fast_rst) begin
+    if (fast_rst && functional_ready) begin
       count <= '0;
-      if (functional_ready) begin
-        state <= FUNCTIONAL;
-        gate_enable <= 1'b1;
-        fast_off <= 1'b0;
-      end else begin
-        state <= OFF;
-        gate_enable <= 1'b0;
-        fast_off <= !gate_enable;
-      end
+      state <= FUNCTIONAL;
+      gate_enable <= 1'b1;
+      fast_off <= 1'b0;
     end else begin
       case (state)
         FUNCTIONAL_WAIT: begin
@@ -117,6 +114,8 @@ module clock_controller #(
             state <= FUNCTIONAL_WAIT;
           end else if (capture_request) begin
             state <= CAPTURE_WAIT;
+          end else begin
+            state <= OFF;
           end
         end
       endcase

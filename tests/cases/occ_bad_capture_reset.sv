@@ -1,0 +1,159 @@
+// bad input for tests/occ_tb.sv: this controller shuts its fast gate while the domain reset is low in test mode, so a capture request gives that domain no pulses and the bench must fail
+module clock_controller #(
+  parameter int WAIT_CYCLES = 16
+) (
+  input  logic fast_clk,
+  input  logic scan_clk,
+  input  logic test_mode,
+  input  logic scan_en,
+  input  logic arst_n,
+  output logic gclk
+);
+
+  localparam int COUNT_WIDTH = $clog2(WAIT_CYCLES);
+
+  typedef enum logic [2:0] {
+    OFF,
+    FUNCTIONAL_WAIT,
+    FUNCTIONAL,
+    LEAVING,
+    CAPTURE_WAIT,
+    CAPTURE
+  } state_t;
+
+  state_t                 state;
+  logic [COUNT_WIDTH-1:0] count;
+  logic                   fast_rst;
+  logic                   test_mode_seen;
+  logic                   scan_en_seen;
+  logic                   shift_on_seen;
+  logic                   scan_en_before;
+  logic                   functional_ready;
+  logic                   capture_request;
+  logic                   gate_enable;
+  logic                   fast_off;
+  logic                   shift_on;
+  logic                   shift_gate_enable;
+  logic                   fast_gclk;
+  logic                   shift_gclk;
+
+  // the controller keeps its own reset even in test mode
+  reset_synchronizer u_reset_sync (
+    .clk       (fast_clk),
+    .arst_n    (arst_n),
+    .test_mode (1'b0),
+    .rst       (fast_rst)
+  );
+
+  synchronizer #(
+    .WIDTH (3)
+  ) u_fast_sync (
+    .clk (fast_clk),
+    .d   ({test_mode, scan_en, shift_on}),
+    .q   ({test_mode_seen, scan_en_seen, shift_on_seen})
+  );
+
+  assign functional_ready = !test_mode_seen && !shift_on_seen;
+  assign capture_request = test_mode_seen && scan_en_before && !scan_en_seen;
+
+  // fast side
+  // a reset leaves a running functional clock alone, so that the domain behind it sees its own reset
+  always_ff @(posedge fast_clk) begin
+    scan_en_before <= scan_en_seen;
+    if (fast_rst) begin
+      count <= '0;
+      if (functional_ready) begin
+        state <= FUNCTIONAL;
+        gate_enable <= 1'b1;
+        fast_off <= 1'b0;
+      end else begin
+        state <= OFF;
+        gate_enable <= 1'b0;
+        fast_off <= !gate_enable;
+      end
+    end else begin
+      case (state)
+        FUNCTIONAL_WAIT: begin
+          count <= count + 1'b1;
+          if (!functional_ready) begin
+            state <= OFF;
+          end else if (count == COUNT_WIDTH'(WAIT_CYCLES - 1)) begin
+            state <= FUNCTIONAL;
+            gate_enable <= 1'b1;
+            fast_off <= 1'b0;
+          end
+        end
+        FUNCTIONAL: begin
+          if (!functional_ready) begin
+            state <= LEAVING;
+            gate_enable <= 1'b0;
+          end
+        end
+        LEAVING: begin
+          state <= OFF;
+          fast_off <= 1'b1;
+        end
+        CAPTURE_WAIT: begin
+          count <= count + 1'b1;
+          if (!test_mode_seen) begin
+            state <= OFF;
+          end else if (count == COUNT_WIDTH'(WAIT_CYCLES - 1)) begin
+            state <= CAPTURE;
+            gate_enable <= 1'b1;
+            count <= '0;
+          end
+        end
+        CAPTURE: begin
+          count <= count + 1'b1;
+          if (count == COUNT_WIDTH'(1)) begin
+            state <= OFF;
+            gate_enable <= 1'b0;
+          end
+        end
+        // off, and the unused codes
+        default: begin
+          gate_enable <= 1'b0;
+          fast_off <= 1'b1;
+          count <= COUNT_WIDTH'(1);
+          if (functional_ready) begin
+            state <= FUNCTIONAL_WAIT;
+          end else if (capture_request) begin
+            state <= CAPTURE_WAIT;
+          end
+        end
+      endcase
+    end
+  end
+
+  clock_controller_shift u_shift (
+    .scan_clk  (scan_clk),
+    .test_mode (test_mode),
+    .fast_off  (fast_off),
+    .shift_on  (shift_on)
+  );
+
+  assign shift_gate_enable = shift_on && scan_en;
+
+  // gates and merge
+  // neither gate takes scan_en as its test enable, because the fast gate must stay shut in shift mode
+  clock_gate u_fast_gate (
+    .clk         (fast_clk),
+    .enable      (gate_enable),
+    .test_enable (1'b0),
+    .gclk        (fast_gclk)
+  );
+
+  clock_gate u_shift_gate (
+    .clk         (scan_clk),
+    .enable      (shift_gate_enable),
+    .test_enable (1'b0),
+    .gclk        (shift_gclk)
+  );
+
+  clock_or u_clock_or (
+    .clk_a (fast_gclk),
+    .clk_b (shift_gclk),
+    .clk   (gclk)
+  );
+
+endmodule
