@@ -56,12 +56,13 @@ occ-sim:
 	tests/run_occ.sh
 
 # the controller simulation must reject a window of three pulses, a wait that ignores a change of test_mode
-# and a capture stopped by a domain reset, each with the error of its own fault
+# and a capture stopped by a domain reset, each with the error of its own fault. The controller of releases
+# 1.0 to 1.2 is the last case: it shuts its fast gate while the domain reset is low in test mode.
 occ-sim-bad:
 	tests/run_occ.sh --controller tests/cases/occ_bad_window.sv --seeds 1 --expect-error 'capture [0-9]+: 3 fast pulses, expected 2'
 	tests/run_occ.sh --controller tests/cases/occ_bad_functional_wait.sv --seeds 1 --expect-error 'in the functional wait: fast pulse between test_mode rising and the wait after it fell again'
 	tests/run_occ.sh --controller tests/cases/occ_bad_capture_wait.sv --seeds 1 --expect-error 'capture not cancelled by test_mode falling'
-	tests/run_occ.sh --controller tests/cases/occ_bad_capture_reset.sv --seeds 1 --expect-error 'rst_n low, first capture: 0 fast pulses, expected 2'
+	tests/run_occ.sh --controller releases/1.0/rtl/clock_controller.sv --seeds 1 --expect-error 'rst_n low, first capture: 0 fast pulses, expected 2'
 
 test-model:
 	python3 -m unittest discover -s tests -p 'test_*.py'
