@@ -3,8 +3,15 @@
 R2_BUILD = build/r2
 R2_CONFIG = flow/r2/config.mk
 R2_CTS_ARGS = -max_skew 40
+# The ECO repairs capture mode first, which takes the bulk of the setup repair,
+# then the hold of shift mode, and func mode last. Shift mode times the input
+# ports' hold against the mean scan_clk arrival, and each setup repair after
+# it takes back part of that margin, so only the small func repair follows it.
+# Hold buffers placed after the func repair slowed the func setup from
+# flit_dlp_data[15] into the assembler's count of sequenced transfers.
+R2_ECO_MODES = capture shift func
 R2_VARS = TXLS_BUILD=$(R2_BUILD) TXLS_SOURCE=. TXLS_DESIGN=design.json TXLS_CONFIG=$(R2_CONFIG) \
-  TXLS_CTS_ARGS="$(R2_CTS_ARGS)"
+  TXLS_CTS_ARGS="$(R2_CTS_ARGS)" TXLS_ECO_MODES="$(R2_ECO_MODES)"
 R2_MAKE = $(MAKE) --no-print-directory $(R2_VARS)
 R2_SIGNOFF_CONFIG = signoff/txls_r2.toml
 
@@ -64,9 +71,9 @@ r2-check-flow:
 ifeq ($(TXLS_CONFIG),$(R2_CONFIG))
 $(eval $(call input_stamp,r2_floorplan,$(R2_CONFIG),))
 $(eval $(call input_stamp,r2_place,$(R2_CONFIG) flow/r2/place.tcl,))
-$(eval $(call input_stamp,r2_cts,$(R2_CONFIG) flow/r2/cts.tcl flow/r2/post_cts.tcl flow/r2/scan_enable.tcl flow/r2/lane_port_branches.tcl eco/spares.tcl,$(TXLS_CTS_ARGS)))
+$(eval $(call input_stamp,r2_cts,$(R2_CONFIG) flow/r2/cts.tcl flow/r2/post_cts.tcl flow/r2/scan_clk_branch.tcl flow/r2/scan_enable.tcl flow/r2/lane_port_branches.tcl eco/spares.tcl,$(TXLS_CTS_ARGS)))
 $(eval $(call input_stamp,r2_route,$(R2_CONFIG) flow/r2/route.tcl,))
-$(eval $(call input_stamp,r2_eco,$(R2_CONFIG) flow/r2/port_buffers.tcl,))
+$(eval $(call input_stamp,r2_eco,$(R2_CONFIG) flow/r2/port_buffers.tcl,$(TXLS_ECO_MODES)))
 
 $(TXLS_BUILD)/floorplan.def: $(TXLS_STAMPS)/r2_floorplan.sha256
 $(TXLS_BUILD)/place.def: $(TXLS_STAMPS)/r2_place.sha256

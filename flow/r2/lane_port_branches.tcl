@@ -8,6 +8,12 @@
 # is therefore taken from its parent to its grandparent's net, which skips one
 # buffer of the tree and its wire. A parent left without loads is removed. The
 # repairs that follow time the shorter branches.
+#
+# With the fixed RTL of release 2.0 the shorter branches took the mean too far
+# the other way, 11.0 ps earlier than release 1.2's at SS. Each leaf of the
+# lane port registers is then widened to BUFx24, whose larger input slows the
+# shortened branch above it; on the routed layouts of the fourth power attempt
+# that took the mean 3.6 ps later.
 
 set block [ord::get_db_block]
 
@@ -59,10 +65,12 @@ if { ![dict size $registers] } {
 }
 
 # leaves of the port registers, and the buffers that drive those leaves
+set leaves [dict create]
 set parents [dict create]
 dict for {name register} $registers {
   set clock [lindex [lmap term [$register getITerms] { if { [[$term getMTerm] getSigType] eq "CLOCK" || [[$term getMTerm] getName] eq "CLK" } { set term } else continue }] 0]
   set leaf [lane_port_clock_driver $clock]
+  dict set leaves [$leaf getName] $leaf
   set parent [lane_port_clock_driver [$leaf findITerm A]]
   dict set parents [$parent getName] $parent
 }
@@ -88,5 +96,16 @@ dict for {name above} $aboves {
     incr removed
   }
 }
+
+# widest leaves
+set widest [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL]
+set widened 0
+dict for {name leaf} $leaves {
+  if { [[$leaf getMaster] getName] ne [$widest getName] } {
+    $leaf swapMaster $widest
+    incr widened
+  }
+}
 puts "lane port branches: [dict size $registers] port registers, [dict size $parents] buffers moved up\
-  one level, $removed buffers left without loads removed"
+  one level, $removed buffers left without loads removed, $widened of [dict size $leaves] leaves widened to\
+  [$widest getName]"

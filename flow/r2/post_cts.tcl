@@ -36,6 +36,10 @@ set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - $height)}]
 $root setLocation $x $y
 puts "scan_clk: root buffer [$root getName] moved beside its port to [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] um"
 
+# shorter scan_clk branches to the controllers
+source [file join $flow_dir r2 scan_clk_branch.tcl]
+scan_clk_entries
+
 source [file join $flow_dir post_cts.tcl]
 
 # scan enable tree on the cells' places after the tree
