@@ -480,75 +480,80 @@ one that the views give.
 .. compare-views start
 
 Written by make compare-views (flow/compare_views.py) from the models at SS,
-TT and FF: 28,316 of 30,285 arc tables moved beyond 2 ps, and 3,116 of 5,688
+TT and FF: 28,793 of 30,285 arc tables moved beyond 2 ps, and 2,829 of 5,688
 pin capacitances beyond 0.9 fF. Moves are in ps, and in fF for capacitance.
 
 ============== =============== ====== ========== ============== ========== ==============
 ports          kind            moved  SS largest SS first point FF largest FF first point
 ============== =============== ====== ========== ============== ========== ==============
-ack_nak        hold            4      -18.9      -18.8          -4.8       -4.8
-ack_nak        setup           5      +22.9      +22.9          +6.4       +6.4
-ack_seq        capacitance     6      +1.036                    +1.036
-ack_seq        hold            55     -26.2      -26.1          -9.7       -9.7
-ack_seq        setup           59     +38.6      +38.6          +12.5      +12.5
-ack_valid      hold            6      -21.0      -21.0          -7.0       -7.0
-ack_valid      setup           6      +26.4      +26.4          +9.0       +9.0
-apb_clk        period          6      +47.0      +47.0          +23.5      +23.5
-apb_clk        pulse width     3      +20.1      +20.0          +7.8       +7.7
-apb_paddr      hold            46     -157.5     -157.5         -77.5      -77.5
-apb_paddr      setup           47     +149.5     +149.5         +76.5      +76.5
-apb_penable    capacitance     3      -2.321                    -2.321
-apb_penable    hold            6      +63.9      +63.5          +18.6      +18.4
-apb_penable    setup           5      +58.4      +57.9          +20.6      +20.1
-apb_prdata     capacitance     36     -6.515                    -6.515
-apb_prdata     clock to output 688    -236.7     +99.2          -293.6     +39.1
-apb_pready     capacitance     3      -1.388                    -1.388
-apb_pready     clock to output 24     -65.6      +49.7          -84.0      +18.9
-apb_psel       capacitance     3      -1.226                    -1.226
-apb_psel       hold            5      -58.9      -58.6          -19.2      -19.0
-apb_psel       setup           6      +105.1     +104.8         +39.9      +39.7
-apb_pslverr    capacitance     3      +6.438                    +6.438
-apb_pslverr    clock to output 24     -12.8      -12.2          -16.7      -9.8
-apb_pwdata     capacitance     33     +11.702                   +11.702
-apb_pwdata     hold            181    -93.3      -92.7          -41.6      -41.6
-apb_pwdata     setup           190    -195.1     -189.5         -75.8      +72.9
-apb_pwrite     capacitance     3      -8.127                    -8.127
-apb_pwrite     hold            6      -43.7      -41.2          -21.6      -17.7
-apb_pwrite     setup           6      +142.8     +139.1         +77.1      +72.7
-apb_rst_n      capacitance     3      +1.889                    +1.854
-apb_rst_n      setup           9      -64.0      -63.9          -35.4      -35.2
-flit_clk       clock tree      12     +6.8       +6.8           +11.2      +11.2
-flit_clk       period          6      -22.5      -22.5          +45.4      +45.4
-flit_clk       pulse width     4      -5.0       -5.0           +4.9       +4.9
-flit_dlp_data  capacitance     3      -1.117                    -1.117
-flit_dlp_data  hold            282    -66.5      -66.5          +27.6      -19.6
-flit_dlp_data  setup           280    +66.2      +66.2          -39.9      +30.4
-flit_dlp_full  capacitance     3      -1.271                    -1.271
-flit_dlp_full  clock to output 24     +24.3      +24.2          +12.0      +11.9
-flit_dlp_ready clock to output 24     +204.7     +42.9          +46.4      -25.8
-flit_dlp_valid hold            6      -32.3      -31.1          -9.1       -8.4
-flit_dlp_valid setup           6      -10.1      -9.5           -18.4      -18.4
-flit_rst_n     setup           6      +58.5      +17.9          +26.6      +7.2
-flit_tlp_data  capacitance     1,871  -31.976                   -32.011
-flit_tlp_data  hold            5,934  -149.4     +127.4         +81.0      +62.3
-flit_tlp_data  setup           6,080  -206.7     -206.6         -103.3     -90.7
-flit_tlp_end   hold            6      +30.6      +13.5          +24.6      +13.1
-flit_tlp_end   setup           6      -33.2      -14.5          -23.7      -12.2
-flit_tlp_ready capacitance     3      -2.267                    -2.267
-flit_tlp_ready clock to output 24     +193.4     -43.3          -36.9      -36.9
-flit_tlp_valid hold            6      -37.2      -36.7          -15.0      -14.8
-flit_tlp_valid setup           6      +25.1      +25.1          +6.2       +6.2
-lane_clk       clock tree      9      +14.7      +14.7          +15.0      +14.9
-lane_clk       period          6      -32.3      -32.3          +14.1      +14.1
-lane_clk       pulse width     4      +6.0       +6.0           +5.2       +5.2
-lane_rst_n     capacitance     3      +2.422                    +2.410
-lane_rst_n     setup           6      +98.9      +59.8          +43.3      -39.6
-lane_tx_data   capacitance     1,035  -12.179                   -12.179
-lane_tx_data   clock to output 13,870 +166.9     +61.8          -256.2     +28.6
-lane_tx_idle   capacitance     12     -1.593                    -1.593
-lane_tx_idle   clock to output 322    -28.7      -18.0          +35.1      +7.6
-scan_clk       capacitance     3      -11.062                   -11.062
-scan_out       capacitance     90     +21.812                   +21.812
+ack_nak        capacitance     3      -0.960                    -0.960
+ack_nak        hold            6      +23.7      +23.7          +17.9      +17.9
+ack_nak        setup           6      -28.5      -28.5          -23.1      -23.1
+ack_seq        capacitance     21     +1.771                    +1.771
+ack_seq        hold            58     +26.8      +26.8          +24.0      +24.0
+ack_seq        setup           57     -30.6      -30.6          -24.3      -24.3
+ack_valid      capacitance     3      -1.300                    -1.300
+ack_valid      hold            6      +21.8      +21.8          +19.9      +19.9
+ack_valid      setup           6      -27.3      -27.2          -20.1      -20.1
+apb_clk        clock tree      10     +8.6       +8.6           +4.3       +4.2
+apb_clk        period          6      -124.5     -124.5         -47.0      -47.0
+apb_clk        pulse width     3      +21.3      +21.2          +8.8       +8.7
+apb_paddr      capacitance     3      +1.335                    +1.335
+apb_paddr      hold            48     -145.0     -145.0         -70.9      -70.9
+apb_paddr      setup           46     -116.7     -116.6         -41.2      -41.2
+apb_penable    capacitance     3      +1.768                    +1.768
+apb_penable    hold            6      +104.5     +104.2         +40.9      +40.6
+apb_penable    setup           6      -99.6      -99.3          -36.2      -36.0
+apb_prdata     capacitance     48     -6.783                    -6.783
+apb_prdata     clock to output 722    +159.6     +24.3          +199.1     +30.6
+apb_pready     capacitance     3      +6.631                    +6.631
+apb_pready     clock to output 24     -37.3      -37.3          -16.1      -16.1
+apb_psel       capacitance     3      +2.009                    +2.009
+apb_psel       hold            4      +8.8       -7.7           +7.3       +5.5
+apb_psel       setup           6      +39.2      +39.1          +17.2      +17.2
+apb_pslverr    capacitance     3      +5.488                    +5.488
+apb_pslverr    clock to output 24     +48.5      +42.8          +48.4      +15.3
+apb_pwdata     capacitance     45     +15.701                   +15.701
+apb_pwdata     hold            190    +79.5      +79.1          -41.4      -41.4
+apb_pwdata     setup           191    -198.7     -194.8         -76.2      -74.4
+apb_pwrite     capacitance     3      -8.251                    -8.251
+apb_pwrite     hold            5      +19.2      +19.1          +13.5      +13.4
+apb_pwrite     setup           5      +6.6       +3.9           +8.2       +4.9
+apb_rst_n      capacitance     3      +1.467                    +1.432
+apb_rst_n      setup           9      +36.2      +33.7          +14.4      +13.2
+flit_clk       clock tree      7      +8.7       +8.7           +9.5       +9.5
+flit_clk       period          6      -19.5      -19.5          +89.9      +89.9
+flit_clk       pulse width     5      +8.8       +8.1           +9.6       +9.6
+flit_dlp_data  capacitance     9      +5.071                    +5.070
+flit_dlp_data  hold            275    +46.0      +28.0          +37.2      +24.6
+flit_dlp_data  setup           275    +172.2     +171.9         +104.0     +103.9
+flit_dlp_full  capacitance     3      +2.749                    +2.749
+flit_dlp_full  clock to output 24     +44.5      -26.5          +55.5      -4.8
+flit_dlp_ready capacitance     3      +2.247                    +2.247
+flit_dlp_ready clock to output 24     +240.3     +53.9          +87.4      +32.6
+flit_dlp_valid hold            5      +13.4      +12.5          +14.5      +13.8
+flit_dlp_valid setup           6      +179.6     +179.5         +92.2      +92.2
+flit_rst_n     setup           6      +34.8      -7.0           +10.6      -9.8
+flit_tlp_data  capacitance     1,572  -32.338                   -32.373
+flit_tlp_data  hold            6,006  -199.7     -144.8         +94.8      +64.7
+flit_tlp_data  setup           6,061  +230.2     -227.3         +114.1     -101.5
+flit_tlp_end   hold            6      +74.4      +57.7          +42.2      +30.8
+flit_tlp_end   setup           6      -83.4      -65.0          -45.3      -32.6
+flit_tlp_ready capacitance     3      -2.096                    -2.096
+flit_tlp_ready clock to output 24     +197.4     -36.0          -41.3      -41.3
+flit_tlp_valid hold            6      +12.3      +11.9          +16.6      +16.2
+flit_tlp_valid setup           6      +63.2      +62.8          +16.9      +16.6
+lane_clk       clock tree      10     +6.2       +6.0           +9.0       +8.7
+lane_clk       period          4      -41.1      -41.1
+lane_clk       pulse width     5      +6.6       +6.6           +22.8      +22.8
+lane_rst_n     capacitance     3      +2.089                    +2.076
+lane_rst_n     setup           6      +100.2     +61.1          +37.7      +20.2
+lane_tx_data   capacitance     999    +11.717                   +11.717
+lane_tx_data   clock to output 14,262 +286.1     -63.7          +317.2     -26.4
+lane_tx_idle   capacitance     12     -4.694                    -4.694
+lane_tx_idle   clock to output 314    -49.9      -21.9          -56.1      +12.5
+scan_clk       capacitance     3      -11.103                   -11.103
+scan_out       capacitance     81     +27.130                   +27.130
 ============== =============== ====== ========== ============== ========== ==============
 
 .. compare-views end
