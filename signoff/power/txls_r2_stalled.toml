@@ -16,6 +16,13 @@ synth = "build/r2/synth/txls.v"
 def = "build/r2/final.def"
 gds = "build/r2/orfs/results/asap7/txls/base/6_final.gds"
 
+# port resets in test mode
+[[crossing]]
+scheme = "other"
+from = ["lane_rst_n", "flit_rst_n", "apb_rst_n"]
+modes = ["shift", "capture"]
+reason = "test_mode passes each port reset around the synchronizers of the domains straight to their registers, and the tester holds it steady from before the capture request until after the last capture pulse. The clock controllers' own synchronizers are not bypassed, but their reset acts only in func mode, so a capture request gets its two pulses whatever the resets hold"
+
 # error clears to the flit domain
 [[crossing]]
 scheme = "synchroniser"
