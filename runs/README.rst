@@ -15,7 +15,7 @@ the spare cells in black (``make eco-picture``). signoff.csv holds the
 figures of the last whole sign-off run of each configuration, written by its
 ``--record``: the rows named ``txls`` are those of release 1.0 (signoff-3),
 the rows named ``txls-eco`` those of release 1.1, ``txls-eco2`` those of
-release 1.2 and ``txls-r2`` those of release 2.0 (signoff-10, written again unchanged by signoff-11). floorplan-1.2.png is the picture of release 1.2, with the three
+release 1.2 and ``txls-r2`` those of release 2.0 (signoff-13, on the layout with the port fixes). floorplan-1.2.png is the picture of release 1.2, with the three
 spare cells that its fix uses in red (``make eco2-picture``), and
 floorplan-2.0.png that of release 2.0, with its 36 macro clock gates ringed
 (``make r2-picture``). The cells
@@ -652,3 +652,69 @@ signoff-4 on), and the last column the utilization of the final layout.
      - not read
      - 99,301 logic cells
      - 64.3%
+   * - `r2-fix-1 <r2-fix-1.rst>`_, first layout
+     - 4f02f1d
+     - final (routed, ECO) of release 2.0 with the port fixes, flow of a4c2ed6; make signoff gave SIGNOFF OPEN (280.52 mW, faults 41 of 41) but check-clocks failed (flit tree in shift 297.2 ps against 290 ps)
+     - +57.8 / 0 (sign-off, worst of every clock)
+     - (in the lane_clk figure)
+     - (in the lane_clk figure)
+     - +0.6 (FF)
+     - 90 tracks on 79 edges, all with free tracks
+     - 0
+     - 70,673 synthesized
+     - 64.5%
+   * - `r2-fix-1 <r2-fix-1.rst>`_
+     - d5ae917
+     - final (routed, ECO) of release 2.0 with the port fixes: scan_clk branches to the controllers shortened after the tree, ECO in the order capture, shift, func, lane port leaves at BUFx24; shift trees 263.6, 256.3 and 235.8 ps, lane port registers -6.9 ps at SS
+     - +57.6 / 0 (sign-off slack check, worst of every clock)
+     - (in the lane_clk figure)
+     - (in the lane_clk figure)
+     - +7.8 (FF)
+     - 55 tracks on 54 edges, all with free tracks
+     - 0
+     - 70,653 synthesized, 100,323 logic cells
+     - 64.4%
+   * - `signoff-13 <signoff-13.rst>`_
+     - 439d008
+     - whole sign-off of the final layout of release 2.0 with the port fixes, with the lock compared and --record, and every own check of 2.0 (make signoff in the working build): 29 checks passed, faults 41 of 41, the power goal open at 280.73 mW (SIGNOFF OPEN)
+     - +57.6 / 0 (sign-off, worst of every clock)
+     - (in the lane_clk figure)
+     - (in the lane_clk figure)
+     - +7.8 (FF)
+     - 0
+     - 0
+     - 100,323 logic cells
+     - 64.4%
+   * - `margins-4 <margins-4.rst>`_
+     - 439d008
+     - slack by path class on the final layout of release 2.0 with the port fixes (make margins with the parasitics of signoff-13): FEC +57.6 ps, dword packer +58.8 ps, CRC +61.1 ps, every class above the 4% of the recovery rules; macro clock gate enables at least +299.5 ps
+     - no new layout
+     - no new layout
+     - no new layout
+     - no new layout
+     - no new layout
+     - no new layout
+     - no change
+     - 64.4%
+   * - `ci-13 <ci-13.rst>`_
+     - 439d008
+     - landing check from a clean clone, passed (41 min); releases 1.0 to 1.2 at their checksums, 2.0 final DEF 858ebf40..., the layout of signoff-13
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - 0 (check-flow)
+     - 100,323 logic cells
+     - 64.4%
+   * - `power-5 <power-5.rst>`_
+     - 439d008
+     - power of the final layout of release 2.0 with the port fixes by window: 280.73 mW at x16 (signoff-13), 198.58 at x8, 173.91 at x4, 123.03 with the FLIT input stalled
+     - no new layout
+     - no new layout
+     - no new layout
+     - no new layout
+     - no new layout
+     - no new layout
+     - no change
+     - 64.4%

@@ -46,16 +46,16 @@ txls-eco2,timed_endpoints,107482
 txls-eco2,wire_length_um,1.40864e+06
 txls-r2,bench_cycles,6748
 txls-r2,bench_flits_per_kcycle,498
-txls-r2,cell_area_um2,14657.9
+txls-r2,cell_area_um2,14737
 txls-r2,core_area_um2,46209.8
 txls-r2,die_area_um2,48358.1
-txls-r2,excepted_endpoints,6622
+txls-r2,excepted_endpoints,6666
 txls-r2,exceptions,34
-txls-r2,hold_slack_ns,0.011153
+txls-r2,hold_slack_ns,0.00776
 txls-r2,max_delays_ns,11.625
 txls-r2,period_ns,0.625
-txls-r2,power_mw,281.089
-txls-r2,setup_slack_ns,0.062662
-txls-r2,synth_cells,70477
-txls-r2,timed_endpoints,107800
-txls-r2,wire_length_um,1.45121e+06
+txls-r2,power_mw,280.734
+txls-r2,setup_slack_ns,0.057562
+txls-r2,synth_cells,70653
+txls-r2,timed_endpoints,107866
+txls-r2,wire_length_um,1.42785e+06
