@@ -343,9 +343,10 @@ the budgets.
        gates and enable registers, which clears the goal by about 3 mW.
      - runs/power-1.rst (release 1.2 by group and type, adding up to the
        sign-off's 306.89 mW), runs/power-2.rst (the first layout of release
-       2.0, 284.33 mW) and runs/power-3.rst (the final layout, 281.09 mW;
-       the cells draw about as much as those of 1.2 instead of 8 mW less,
-       and the goal is open in tb/pending after four attempts)
+       2.0, 284.33 mW), runs/power-3.rst (the layout of the fourth attempt,
+       281.09 mW; the cells draw about as much as those of 1.2 instead of 8
+       mW less) and runs/signoff-13.rst (the final layout, 280.73 mW); the
+       goal is open in tb/pending
    * - P2
      - Port budgets are referenced to the mean clock arrival, and the chip
        closed its paths against release 1.2. A flit_clk tree 40 ps shorter
@@ -359,8 +360,8 @@ the budgets.
        stay out of recovery. The timing models of both releases are
        compared arc by arc, and the integration notes list what moved.
      - ``make port-arrivals`` (runs/port-arrivals-1.rst for release 1.2;
-       runs/r2-close-2.rst for the final layout of 2.0, lane -8.2 and -1.4
-       ps, flit +3.4 and +5.8 ps at SS and FF), ``make compare-views``, and
+       runs/signoff-13.rst for the final layout of 2.0, lane -6.9 and +3.9
+       ps, flit +1.2 and +5.4 ps at SS and FF), ``make compare-views``, and
        the section on release 2.0 in the integration notes
    * - P3
      - The patch of release 1.1 touches replay_buffer.sv and txls.sv, which
@@ -383,7 +384,7 @@ the budgets.
      - Each gate's enable is launched from a register beside the gate,
        decided one cycle ahead, and timed as a clock-gating check at the
        gate's clock pin in func and capture.
-     - the sign-off's slack in func and capture at SS (runs/signoff-10.rst),
+     - the sign-off's slack in func and capture at SS (runs/signoff-13.rst),
        and the classes of the staging read, staging write and replay clock
        gates in ``make margins`` (runs/margins-3.rst)
    * - P5
@@ -417,7 +418,7 @@ the budgets.
      - The frozen table also freezes V7, M8, V8, M9, V9 and the pads
        against the final DEF of release 1.2.
      - the frozen check of the sign-off of release 2.0
-       (signoff/txls_r2.toml, runs/signoff-10.rst)
+       (signoff/txls_r2.toml, runs/signoff-13.rst)
    * - P8
      - The gates change no output, so an enable that opens more often than
        needed passes every run of the locked testbench.

@@ -424,7 +424,7 @@ replacement. For the chip it changes the following, and nothing else:
   of release 1.2. The sign-off's frozen check of the configuration of 2.0
   compares the final DEF with that of release 1.2 on ports, pins, pin order,
   outline and the layers V7, M8, V8, M9, V9 and Pad, and found no change in
-  any of them on the final layout (runs/signoff-10.rst).
+  any of them on the final layout (runs/signoff-13.rst).
 - Everything below the grid is built anew: placement, clock trees, routing
   and the spare cells, which are carried as in release 1.1 and keep the names
   ``spare_<cluster>_<kind>_<n>``. Instance and net names of the netlist are
@@ -573,25 +573,25 @@ those of release 1.2 from run port-arrivals-1 and those of release 2.0 from
 ======= ====== ====== ============ ============ ======
 mode    corner domain release 1.2  release 2.0  change
 ======= ====== ====== ============ ============ ======
-func    SS     lane   237.8        229.6        -8.2
-func    SS     flit   274.2        277.6        +3.4
-func    FF     lane   155.2        153.8        -1.4
-func    FF     flit   173.8        179.6        +5.8
-capture SS     lane   237.8        229.6        -8.2
-capture SS     flit   274.2        277.6        +3.4
-capture FF     lane   155.2        153.8        -1.4
-capture FF     flit   173.8        179.6        +5.8
+func    SS     lane   237.8        230.9        -6.9
+func    SS     flit   274.2        275.4        +1.2
+func    FF     lane   155.2        159.1        +3.9
+func    FF     flit   173.8        179.2        +5.4
+capture SS     lane   237.8        230.9        -6.9
+capture SS     flit   274.2        275.4        +1.2
+capture FF     lane   155.2        159.1        +3.9
+capture FF     flit   173.8        179.2        +5.4
 ======= ====== ====== ============ ============ ======
 
 The figures of release 2.0 come from the final layout with the parasitics
-of its sign-off run (runs/signoff-10.rst), and every mean lies within the
+of its sign-off run (runs/signoff-13.rst), and every mean lies within the
 10 ps bound. The lane port registers' branches of the clock tree are one
-buffer level shorter than the tree builder made them
-(flow/r2/lane_port_branches.tcl), since its lane tree came out about 10 ps
-later than release 1.2's, so the lane registers now see the clock 8.2 ps
-earlier at SS and 1.4 ps earlier at FF; a chip that closed lane_tx_data
-against release 1.2 gains that much of the PHY's setup margin and loses it
-from the hold margin. Shift mode is not compared, because its port budgets
+buffer level shorter than the tree builder made them, with their leaves
+widened to BUFx24 (flow/r2/lane_port_branches.tcl), since its lane tree
+came out about 10 ps later than release 1.2's. The lane registers see the
+clock 6.9 ps earlier at SS and 3.9 ps later at FF. A chip that closed
+lane_tx_data against release 1.2 gains that much of the PHY's setup margin
+at SS and loses it from the hold margin, and the reverse at FF. Shift mode is not compared, because its port budgets
 are 5 ns on scan_clk.
 
 Power by window
@@ -602,17 +602,17 @@ the activity of the workload run, and the macros carry the specification's
 fixed figure of 12 mW per replay RAM and 3 mW per staging RAM on top of
 their own views. Both the RAM views and that figure are estimates. The
 sign-off's window is x16 traffic from 2,000 to 6,500 ns. The other windows
-are figures without a target (runs/power-1.rst, runs/power-3.rst).
+are figures without a target (runs/power-1.rst, runs/power-5.rst).
 
 ============ ============= ============= ============
 window       release 1.2   release 2.0   change
 ============ ============= ============= ============
-x16          306.89 mW     281.09 mW     -25.80 mW
-x8           255.53 mW     198.36 mW     -57.17 mW
-x4           246.37 mW     173.62 mW     -72.75 mW
-FLIT stalled 245.86 mW     122.56 mW     -123.30 mW
+x16          306.89 mW     280.73 mW     -26.16 mW
+x8           255.53 mW     198.58 mW     -56.95 mW
+x4           246.37 mW     173.91 mW     -72.46 mW
+FLIT stalled 245.86 mW     123.03 mW     -122.83 mW
 ============ ============= ============= ============
 
-The figures of release 2.0 are those of runs/power-3.rst, and miss the goal
+The figures of release 2.0 are those of runs/power-5.rst, and miss the goal
 of 276 mW at x16. The static drop of the grid follows the power, and the figures of
 Power above hold for release 1.2.

@@ -32,32 +32,37 @@ and the notes for chip integration are in
 
 ## Status
 
-**Release 2.0 is not signed off.** It is the layout that commit a4c2ed6
-builds (final DEF SHA-256 11a57c1b...): a full-layer revision of release 1.2
-with its function and chip boundary, in which every RAM clock pin passes a
-clock gate opened only for a read or a write (doc/plan.rst, Macro clock gates
-and Release 2.0). Its whole sign-off ran on that build with the lock compared
-and `--record` (runs/signoff-10.rst), and every check passed except the power
-goal, the open row of [tb/pending](tb/pending): 2.0 draws 281.09 mW on the
-sign-off's window against the goal of 276 mW (release 1.2: 306.89 mW). The
-gates save the 26 mW that the specification expects, but the cells draw as
-much as those of 1.2 instead of 8 mW less. Four attempts on them
+**Release 2.0 is not signed off.** It is the layout that commit d5ae917
+builds (final DEF SHA-256 858ebf40...): a full-layer revision of release 1.2
+with its chip boundary, in which every RAM clock pin passes a clock gate
+opened only for a read or a write (doc/plan.rst, Macro clock gates and
+Release 2.0). Its RTL also carries two fixes at the ports: flit_dlp_full
+counts each sequenced transfer from the edge that takes it, so a link layer
+that follows it never leaves a 129th sequenced transfer ahead of the
+unsequenced ones, and a capture request gives each fast domain its two
+pulses whatever lane_rst_n and flit_rst_n hold (runs/r2-fix-1.rst). The
+whole sign-off ran on that build with the lock compared and `--record`
+(runs/signoff-13.rst), and every check passed except the power goal, the
+open row of [tb/pending](tb/pending): 2.0 draws 280.73 mW on the sign-off's
+window against the goal of 276 mW (release 1.2: 306.89 mW). The gates save
+the 26 mW that the specification expects, but the cells draw as much as
+those of 1.2 instead of 8 mW less. Four attempts on them
 (runs/r2-close-1.rst, runs/r2-close-2.rst) took the layout of a805263 from
 284.33 mW to 281.09 mW, most of it with the kit's own hold buffers; the
 repairs that each new layout needs take back what leaner thresholds and trees
 save, and the router's power recovery took its own change back each time.
-Every own check of 2.0 passed on the same build: the mean clock arrival at
-the port registers stays within 10 ps of 1.2's (lane -8.2 ps at SS and -1.4
-ps at FF, flit +3.4 and +5.8 ps), every setup path keeps the 4% that the
-recovery rules ask, and the SLVT share is 5.6%. `make signoff` in a clean
-clone of 8411245 rebuilt releases 1.0 to 2.0 to their checksums and gave the
-same verdict and figures in 73 minutes (runs/signoff-11.rst). `signoff run
---release` was not run, since its release bars fail the open row. With timing
-unseen, threshold recovery could give at most 4.42 mW on this layout and size
-recovery 1.28 mW more, against the 5.09 mW missing, and every macro clock edge
-in the window is a read or write that the function needs (runs/power-4.rst).
-The goal would need 89% of that bound, with the flit tree 8.8 ps from its
-limit; no recovery run on 2.0 has tried it.
+`make signoff` ran it in the working build of 439d008, and every own check
+of 2.0 passed on the same build: the mean clock arrival at the port
+registers stays within 10 ps of 1.2's (lane -6.9 ps at SS and +3.9 ps at FF,
+flit +1.2 and +5.4 ps), every setup path keeps the 4% that the recovery
+rules ask (+57.6 ps at worst, runs/margins-4.rst), and the SLVT share is
+5.4%. A clean clone of 439d008 passed the landing check and rebuilt the same
+final DEF (runs/ci-13.rst). `signoff run --release` was not run, since its
+release bars fail the open row. On the
+layout of a4c2ed6, threshold recovery could give at most 4.42 mW with timing
+unseen and size recovery 1.28 mW more, against the 5.09 mW then missing, and
+every macro clock edge in the window is a read or write that the function
+needs (runs/power-4.rst); no recovery run on 2.0 has tried it.
 
 **Release 1.2** is the layout that commit a88411a builds (signoff-7,
 release-3), **release 1.1** the one that commit 74699f1 builds (signoff-5,
@@ -75,54 +80,60 @@ passed, over three runs, since the kernel stopped the sign-off command twice
 for lack of memory and the faults were run alone (37 of 37). `make
 signoff-1.1` and `make signoff-1.0` do the same for the earlier releases.
 
-rtl/, tb/ and model/ hold the function of release 1.2 with the gates of 2.0.
-The testbench is that of release 1.2, locked, and `make fold-check` holds
-rtl/, tb/, model/ and design.json to the patched copy that the build of 1.2
-makes, apart from the nine RTL files that 2.0 changes (runs/rtl-3.rst).
+rtl/ holds release 2.0: the function of release 1.2 with the gates of 2.0 and
+the two fixes at the ports. tb/ is the testbench of 1.2 with the tests of
+those fixes, and model/ is that of 1.2. `make fold-check` holds rtl/, tb/,
+model/ and design.json to the patched copy that the build of 1.2 makes,
+apart from the eleven RTL files and three testbench files that 2.0 changes
+(runs/rtl-3.rst, runs/r2-fix-1.rst). Releases 1.0 to 1.2 keep both faults
+that 2.0 fixes: in them flit_dlp_full rises two or more cycles after the
+edge that takes the 128th sequenced transfer, and a domain reset held low
+through a capture request stops that domain's capture pulses.
 
-| target | specification | release 1.0 (signoff-3, 333ff18) | release 1.1 (signoff-5, 74699f1) | release 1.2 (signoff-7, a88411a) | release 2.0 (signoff-10 and -11, a4c2ed6) | source |
+| target | specification | release 1.0 (signoff-3, 333ff18) | release 1.1 (signoff-5, 74699f1) | release 1.2 (signoff-7, a88411a) | release 2.0 (signoff-13, d5ae917) | source |
 |---|---|---|---|---|---|---|
-| setup, all clocks (5% OCV, with uncertainty) | 0 ps slack | +28.8 ps (SS) | +28.8 ps (SS) | +28.8 ps (SS) | +62.7 ps (SS) | sign-off slack |
-| hold | 0 ps slack | +13.7 ps (FF) | +13.7 ps (FF) | +13.7 ps (FF) | +11.2 ps (FF) | sign-off slack |
-| margin by path class | | lane scrambler to gearbox +28.8 ps, CRC +37.3 ps | not run | same worst classes as 1.0 | CRC +65.2 ps, FEC +63.3 ps, crossbar to gearbox +68.6 ps; macro clock gate enables at least +304.1 ps | runs/margins.rst, runs/margins-2.rst, runs/signoff-10.rst |
-| port skew, clock slew | 31.25 ps lane, 50 ps flit; 60 ps | at most 10.9 ps; 27.5 ps | lane 5.6 ps, flit 8.6 ps; 27.5 ps | lane 5.6 ps, flit 8.6 ps; 27.5 ps | at most 18.8 ps (lane); 31.6 ps | sign-off clocks |
-| insertion delay, skew per domain and mode | 380 ps, 60 ps | at most 321.5 ps, 28.6 ps | at most 322.2 ps, 29.2 ps | at most 322.2 ps, 29.2 ps | at most 318.1 ps, 35.7 ps; tree at most 281.2 ps | tests/check_clocks.py |
-| port-register arrival against 1.2 | within 10 ps (release 2.0) | | | the reference: lane 237.8 ps, flit 274.2 ps at SS | lane -8.2 ps at SS and -1.4 ps at FF, flit +3.4 and +5.8 ps | make port-arrivals |
-| static IR drop | 3% per rail | VDD 2.64%, VSS 2.53% | VDD 2.64%, VSS 2.53% | VDD 2.64%, VSS 2.53% | 2.36% with 281.1 mW | sign-off ir |
-| power on the sign-off's window (SS) | goal of release 2.0: at most 276 mW | 306.8 mW | 306.9 mW | 306.9 mW | 281.09 mW, open | sign-off power |
+| setup, all clocks (5% OCV, with uncertainty) | 0 ps slack | +28.8 ps (SS) | +28.8 ps (SS) | +28.8 ps (SS) | +57.6 ps (SS) | sign-off slack |
+| hold | 0 ps slack | +13.7 ps (FF) | +13.7 ps (FF) | +13.7 ps (FF) | +7.8 ps (FF) | sign-off slack |
+| margin by path class | | lane scrambler to gearbox +28.8 ps, CRC +37.3 ps | not run | same worst classes as 1.0 | FEC +57.6 ps, dword packer +58.8 ps, CRC +61.1 ps, crossbar to gearbox +68.8 ps; macro clock gate enables at least +299.5 ps | runs/margins.rst, runs/margins-2.rst, runs/margins-4.rst |
+| port skew, clock slew | 31.25 ps lane, 50 ps flit; 60 ps | at most 10.9 ps; 27.5 ps | lane 5.6 ps, flit 8.6 ps; 27.5 ps | lane 5.6 ps, flit 8.6 ps; 27.5 ps | at most 19.5 ps (lane); 39.7 ps | sign-off clocks |
+| insertion delay, skew per domain and mode | 380 ps, 60 ps | at most 321.5 ps, 28.6 ps | at most 322.2 ps, 29.2 ps | at most 322.2 ps, 29.2 ps | at most 314.5 ps, 29.6 ps; tree at most 276.2 ps | tests/check_clocks.py |
+| port-register arrival against 1.2 | within 10 ps (release 2.0) | | | the reference: lane 237.8 ps, flit 274.2 ps at SS | lane -6.9 ps at SS and +3.9 ps at FF, flit +1.2 and +5.4 ps | make port-arrivals |
+| static IR drop | 3% per rail | VDD 2.64%, VSS 2.53% | VDD 2.64%, VSS 2.53% | VDD 2.64%, VSS 2.53% | 2.29% with 280.7 mW | sign-off ir |
+| power on the sign-off's window (SS) | goal of release 2.0: at most 276 mW | 306.8 mW | 306.9 mW | 306.9 mW | 280.73 mW, open | sign-off power |
 | DRC, LVS, routing, antennas | pass | pass, pass, pass, no rules in the kit | pass, pass, pass, no rules | pass, pass, pass, no rules | pass, pass, pass, no rules in the kit | sign-off |
 | die area (outline goal) | at most 48,500 um2 | 48,358 um2 | same outline | same outline | same outline (frozen check) | sign-off goals |
 | sustained x16 throughput | at least 495 FLITs per 1000 flit_clk cycles | 498 | 498 | 498 | 498 | bench run test=workload |
 | coverage, all runs | 90% of lines and branches | 99.3%, 99.1% | 99.3%, 99.1% | 99.3%, 99.1% | 99.3%, 99.1% | sign-off coverage |
 | mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | 30 of 30, 18 of 20 | 30 of 30, 18 of 20 | 30 of 30, 18 of 20 | sign-off mutants |
-| bench faults | every fault caught | | | 37 of 37 | 40 of 40 | sign-off faults |
-| cells | about 82,000 | 70,494 synthesized | 70,547 in the reference netlist | 70,549 in the reference netlist | 70,477 synthesized, 99,301 logic cells with the spares | sign-off size, tests/check_vt.py |
-| SLVT share | at most 28%; 2.0 not above 1.2 | 6.9% | 6.8% | 6.8% | 5.6% of logic cells | tests/check_vt.py |
+| bench faults | every fault caught | | | 37 of 37 | 41 of 41 | sign-off faults |
+| cells | about 82,000 | 70,494 synthesized | 70,547 in the reference netlist | 70,549 in the reference netlist | 70,653 synthesized, 100,323 logic cells with the spares | sign-off size, tests/check_vt.py |
+| SLVT share | at most 28%; 2.0 not above 1.2 | 6.9% | 6.8% | 6.8% | 5.4% of logic cells | tests/check_vt.py |
 | lane latency | at most 8 lane_clk cycles | at most 6 register stages | at most 6 | at most 6 | at most 6 | tests/check_latency.py |
-| scan | 32 chains, none crossing a domain | 32 chains, every bit flushed | 32 chains, 44 spare flops off the chains | as in 1.1 | 32 chains with the 37 new enable registers, every bit flushed; 40 spare flops off the chains | tests/check_floorplan.py, tests/scan_shift.sh |
+| scan | 32 chains, none crossing a domain | 32 chains, every bit flushed | 32 chains, 44 spare flops off the chains | as in 1.1 | 32 chains with the 37 new enable registers and the assembler's 11 new registers, every bit flushed; 44 spare flops off the chains | tests/check_floorplan.py, tests/scan_shift.sh |
 | four-state reset | no unknown control output after reset | none | none | none | none, on RTL and on the netlist | tests/four_state.sh |
 
 Power of releases 1.2 and 2.0 in mW, from the sign-off's power check and
-the project's breakdown of it (runs/power-1.rst, runs/power-3.rst; the first
-layout of 2.0 in runs/power-2.rst):
+the project's breakdown of it (runs/power-1.rst for 1.2, runs/signoff-13.rst
+for 2.0; the earlier layouts of 2.0 in runs/power-2.rst and
+runs/power-3.rst):
 
 | group | 1.2, x16 | 2.0, x16 |
 |---|---|---|
 | macro clock pins | 122.66 | 96.50 |
-| macro other pins and fixed figure | 100.16 | 100.27 |
-| clock buffers, clock gates | 11.01 | 11.03 |
-| register clock pins | 13.50 | 13.51 |
-| register data | 13.36 | 13.15 |
-| logic buffers and inverters | 25.02 | 25.32 |
-| logic gates | 21.16 | 21.31 |
-| all | 306.89 | 281.09 |
+| macro other pins and fixed figure | 100.16 | 100.16 |
+| clock buffers, clock gates | 11.01 | 10.86 |
+| register clock pins | 13.50 | 13.53 |
+| register data | 13.36 | 13.20 |
+| logic buffers and inverters | 25.02 | 24.92 |
+| logic gates | 21.16 | 21.57 |
+| all | 306.89 | 280.73 |
 
 | window | 1.2 | 2.0 | expected for 2.0 (doc/plan.rst, Power budget) |
 |---|---|---|---|
-| x16, sign-off's window | 306.89 | 281.09 | 306.9 - 26.0 - 8 (cells) = 272.9 |
-| x8 | 255.53 | 198.36 | 52.7 mW less than 1.2 from the gates |
-| x4 | 246.37 | 173.62 | 66.2 mW less from the gates |
-| FLIT input stalled | 245.86 | 122.56 | 122.7 mW less from the gates |
+| x16, sign-off's window | 306.89 | 280.73 | 306.9 - 26.0 - 8 (cells) = 272.9 |
+| x8 | 255.53 | 198.58 | 52.7 mW less than 1.2 from the gates |
+| x4 | 246.37 | 173.91 | 66.2 mW less from the gates |
+| FLIT input stalled | 245.86 | 123.03 | 122.7 mW less from the gates |
 
 The size setting of the sign-off limits (164,000 cells) is a ceiling at twice
 the planned size of about 82,000 cells, against which the synthesized count
@@ -132,33 +143,37 @@ grid meets it (doc/plan.rst, Power and drop).
 
 Open and not checked:
 
-- The power goal of release 2.0 (at most 276 mW) is missed at 281.09 mW.
+- The power goal of release 2.0 (at most 276 mW) is missed at 280.73 mW.
   The gates saved the 26 mW that the specification expects at x16, but the
-  cells draw 84.32 mW, about as much as those of 1.2, where the budget needed
+  cells draw 84.08 mW, about as much as those of 1.2, where the budget needed
   8 mW less. Four attempts (runs/r2-close-1.rst, runs/r2-close-2.rst) gained
   3.2 mW from the first layout: the kit's hold buffers took the hold cells
   from 4.35 to 2.33 mW, while the repairs of each new layout took back what
   leaner thresholds and clock trees saved, and the router's power recovery
   took its own change back every time; a threshold recovery tried on 1.2 gave
-  1.0 mW (runs/recover-1.rst) and was not run on 2.0. On the final layout,
-  every cell below the two upper clock tree levels in RVT and every logic
-  cell at its smallest allowed drive would give 5.70 mW with timing unseen,
-  thresholds alone 4.42 mW (runs/power-4.rst, make power-bound). The goal
-  would need 89% of that bound, while the flit tree has 8.8 ps of room and
-  every path must keep its setup margin; no recovery with timing was run on
-  2.0 to measure how much of it holds.
+  1.0 mW (runs/recover-1.rst) and was not run on 2.0. On the layout of
+  a4c2ed6, every cell below the two upper clock tree levels in RVT and every
+  logic cell at its smallest allowed drive would give 5.70 mW with timing
+  unseen, thresholds alone 4.42 mW (runs/power-4.rst, make power-bound); the
+  bound was not measured again on the final layout. The goal would need
+  about 83% of it, while every path must keep its setup margin; no recovery
+  with timing was run on 2.0 to measure how much of it holds.
 - The port arcs and pin capacitances of the models moved on most ports
   against release 1.2, since the port cells are placed anew and the lane port
-  registers see the clock 8.2 ps earlier at SS (doc/integration.rst, Release
+  registers see the clock 6.9 ps earlier at SS (doc/integration.rst, Release
   2.0). The port buffers are BUFx2 in RVT as in 1.2, set so in the ECO
   (flow/r2/port_buffers.tcl).
-- Sign-off hold is +11.2 ps at FF (release 1.2: +13.7 ps), and the lane
-  port registers' mean arrival is 8.2 ps from 1.2's at SS, 1.8 ps inside its
-  bound.
+- Sign-off hold is +7.8 ps at FF (release 1.2: +13.7 ps), in shift mode on
+  flit_tlp_data inputs into the TLP skid buffer, which shift mode times
+  against the mean scan_clk arrival; func mode keeps +12.2 ps on the same
+  paths. The flow's ECO repairs hold to 15 ps in its own view, which has no
+  OCV derate. The lane port registers' mean arrival is 6.9 ps from 1.2's at
+  SS, 3.1 ps inside its bound, after the flow widened their clock leaves
+  (runs/r2-fix-1.rst).
 - ``signoff run --release`` was not run, since its release bars fail the
-  open power row. ``make signoff`` ran to its end in a clean clone of
-  8411245 (runs/signoff-11.rst): SIGNOFF OPEN with only the power goal open,
-  and every own check passed.
+  open power row. ``make signoff`` ran to its end in the working build of
+  439d008 (runs/signoff-13.rst), not in a clean clone: SIGNOFF OPEN with only
+  the power goal open, and every own check passed.
 - The SRAMs have only abstract and typical views, so their timing, power and
   drop figures and the hand-off models' arcs through them are estimates. The
   kit has no antenna rules and no LVS deck for devices.
@@ -182,7 +197,8 @@ Open and not checked:
   edge there), so only the sign-off times them.
 - The sign-off counts a bench fault as caught when its named run fails, and
   does not read the first error that the patch expects; the first errors of
-  the 40 faults of 2.0 were read by hand once (runs/rtl-3.rst).
+  the 40 faults of 2.0 were read by hand once (runs/rtl-3.rst), and that of
+  the 41st, which plants the old load of flit_dlp_full, in runs/r2-fix-1.rst.
 - The fix of release 1.2 relies on a scratch routing copy whose own count
   ends with 5 violations at old pins; the spliced DEF's check and the
   sign-off of 1.2 are clean (runs/eco-2.rst).
@@ -224,9 +240,9 @@ the flow of release 2.0 at full size through detailed routing and its final
 report, with the sign-off's early constraint check on its placement, the
 floorplan and flow checks and the equivalence proof of its netlist against
 the RTL. The project's own checks each come with a bad case that must fail.
-`.ci/run` passed from a clean checkout of commit 23c0e2d (the flow of
-a4c2ed6) in 41 minutes (runs/ci-11.rst), with releases 1.0 to 1.2 at their
-checksums and the final DEF of release 2.0 equal to that of signoff-10.
+`.ci/run` passed from a clean checkout of commit 439d008 in 41 minutes
+(runs/ci-13.rst), with releases 1.0 to 1.2 at their checksums and the final
+DEF of release 2.0 equal to that of signoff-13.
 
 Outside CI, `make model` runs the replay protocol models, and `make signoff`
 builds whatever the build lacks up to the GDS and hand-off views of release
@@ -247,8 +263,9 @@ The bench's fault patches in tests/faults are the sign-off's own faults.
 `make fault-entries` writes one `[[fault]]` entry for each patch into
 signoff/txls_eco2.faults.toml (release 1.2, planted in build/eco2/src) and
 signoff/txls_r2.faults.toml (release 2.0, planted in the root's sources,
-with the copies in tests/faults/r2 where 2.0 changed a patch's context and
-the three faults that widen a macro clock enable), and CI checks that the
+with the copies in tests/faults/r2 where 2.0 changed a patch's context, the
+three faults that widen a macro clock enable and the one that loads
+flit_dlp_full from the formed window alone), and CI checks that the
 committed files match the patches. A new patch needs a first line that says
 `deliberate test bug`, a `# run:` line with the run's plusargs and an
 `# expect:` line with its first error.
@@ -263,7 +280,7 @@ which also says which tool runs each step.
 | folder | content |
 |---|---|
 | rtl/ | SystemVerilog RTL of release 2.0, one module per file |
-| tb/ | top-level self-checking testbench of release 1.2, locked, and the pending list |
+| tb/ | top-level self-checking testbench of release 2.0 and the pending list |
 | model/ | Python reference model and the generator of tests/cases |
 | releases/ | the RTL, testbench, model, model tests and design description of release 1.0 in releases/1.0, and the fold check |
 | formal/ | Murphi models of the replay protocol |
