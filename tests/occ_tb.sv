@@ -300,25 +300,14 @@ module occ_tb;
     expect_counts(fast_before, scan_before, 0, cycles, where);
   endtask
 
-  // shift cycles with the resets changed at a random point among them
-  task automatic shift_setting_resets(int cycles, int asserted, string where);
+  // shift cycles or a capture request, with the resets changed at a random point of it, for a
+  // request from before it to after its pulses
+  task automatic setting_resets(bit request, int cycles, bit scan_running, int asserted, string where);
     real change;
-    change = random_delay(2.0 * SCAN_HALF * real'(cycles));
+    change = random_delay(request ? 6.0 * SCAN_HALF : 2.0 * SCAN_HALF * real'(cycles));
     fork
-      shift(cycles, where);
-      begin
-        #(change);
-        set_resets(asserted);
-      end
-    join
-  endtask
-
-  // a capture request with the resets changed at a random point from before the request to after its pulses
-  task automatic capture_setting_resets(string where, bit scan_running, int asserted);
-    real change;
-    change = random_delay(6.0 * SCAN_HALF);
-    fork
-      capture(where, scan_running);
+      if (request) capture(where, scan_running);
+      else shift(cycles, where);
       begin
         #(change);
         set_resets(asserted);
@@ -620,11 +609,11 @@ module occ_tb;
       string where;
       where = $sformatf("%s low", resets_name(asserted));
       #(random_delay(2.0 * SCAN_HALF));
-      shift_setting_resets(4, asserted, {where, ", asserted in the shift"});
+      setting_resets(1'b0, 4, 1'b0, asserted, {where, ", asserted in the shift"});
       capture({where, ", first capture"}, next_random() % 2 == 0);
       shift(3, {where, ", shift"});
       capture({where, ", second capture"}, next_random() % 2 == 0);
-      shift_setting_resets(2, 0, {where, ", released in the shift"});
+      setting_resets(1'b0, 2, 1'b0, 0, {where, ", released in the shift"});
       capture({where, ", capture after the release"}, next_random() % 2 == 0);
     end
 
@@ -636,9 +625,9 @@ module occ_tb;
       where = $sformatf("reset request %0d, %s", request, resets_name(asserted));
       #(random_delay(2.0 * SCAN_HALF));
       shift(1 + next_random() % 3, {where, ", shift before"});
-      capture_setting_resets({where, " falling"}, next_random() % 2 == 0, asserted);
+      setting_resets(1'b1, 0, next_random() % 2 == 0, asserted, {where, " falling"});
       shift(1 + next_random() % 3, {where, " low, shift"});
-      capture_setting_resets({where, " rising"}, next_random() % 2 == 0, 0);
+      setting_resets(1'b1, 0, next_random() % 2 == 0, 0, {where, " rising"});
     end
     leave_test(1'b1, random_delay(5000.0), random_delay(SCAN_HALF), 0.0, "leaving after captures");
 
