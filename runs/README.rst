@@ -663,6 +663,61 @@ signoff-4 on), and the last column the utilization of the final layout.
      - 0
      - 70,673 synthesized
      - 64.5%
+   * - `r2-fix-1 <r2-fix-1.rst>`_, trial b
+     - uncommitted
+     - final of release 2.0 with the flit shift gate moved to the scan_clk root in the ECO, dropped: flit tree in shift 277.4 ps but apb 299.8 ps and lane 289.3 ps through the root's larger load
+     - +64.4 / +46.3 (flow's own extraction, lane / flit)
+     - (in the lane_clk figure)
+     - (in the lane_clk figure)
+     - +8.7 (flow)
+     - not read
+     - 0
+     - not read
+     - 64.5%
+   * - `r2-fix-1 <r2-fix-1.rst>`_, trial c
+     - uncommitted
+     - as trial b with the buffers above the lane gate and apb mux widened to BUFx12f in the ECO, dropped: 6 crossings at -17.9 ps of shift hold after routing, the repair having timed the changed clock nets with their old wires
+     - +64.3 / +48.9 (flow's own extraction, lane / flit)
+     - (in the lane_clk figure)
+     - (in the lane_clk figure)
+     - -17.9 (flow, shift)
+     - not read
+     - 0
+     - not read
+     - 64.5%
+   * - `r2-fix-1 <r2-fix-1.rst>`_, trial d
+     - uncommitted
+     - the same edits after the tree, ECO in the order shift, capture, func, dropped: shift trees 268.2, 258.0, 235.6 ps, but the flow's shift hold ended at -0.8 ps on flit_tlp_data[839], which r2-check-flow refuses (sign-off slack check +57.9 ps setup, +4.2 ps hold)
+     - +54.0 / +50.1 (flow's own extraction, lane / flit)
+     - (in the lane_clk figure)
+     - (in the lane_clk figure)
+     - -0.8 (flow, shift)
+     - not read
+     - 0
+     - not read
+     - 64.4%
+   * - `r2-fix-1 <r2-fix-1.rst>`_, trial e
+     - uncommitted
+     - as trial d with the ECO in the order capture, func, shift, dropped: hold buffers on flit_dlp_data[15] took the func setup into taken_seq to +21.9 ps, under the 40 ps of the recovery rules
+     - +54.0 / +21.9 (flow's own extraction, lane / flit)
+     - (in the lane_clk figure)
+     - (in the lane_clk figure)
+     - +15.1 (flow)
+     - not read
+     - 0
+     - not read
+     - 64.5%
+   * - `r2-fix-1 <r2-fix-1.rst>`_, trial f
+     - uncommitted
+     - as trial d with the ECO in the order capture, shift, func, dropped: lane port registers 11.0 ps earlier than release 1.2's at SS, over the 10 ps bound (sign-off slack check +56.4 ps setup, +9.8 ps hold)
+     - +54.0 / +50.3 (flow's own extraction, lane / flit)
+     - (in the lane_clk figure)
+     - (in the lane_clk figure)
+     - +7.3 (flow, shift)
+     - not read
+     - 0
+     - not read
+     - 64.4%
    * - `r2-fix-1 <r2-fix-1.rst>`_
      - d5ae917
      - final (routed, ECO) of release 2.0 with the port fixes: scan_clk branches to the controllers shortened after the tree, ECO in the order capture, shift, func, lane port leaves at BUFx24; shift trees 263.6, 256.3 and 235.8 ps, lane port registers -6.9 ps at SS

@@ -76,24 +76,25 @@ stages. The flit entry arrived at 72.8 ps in shift against 57.3 ps for
 flit_clk in func, and the lane and apb trees stood at 277.9 and 288.4 ps.
 
 Moving the flit shift gate to the root buffer's net on the routed database
-took the flit tree to 277.4 ps, but the root's larger load put the lane tree
-at 289.3 ps and the apb tree at 299.8 ps. Widening the buffers above the
-lane gate and the apb mux to BUFx12f as well, still on the routed database,
-left 6 crossings at -17.9 ps of hold in shift after routing, because the
-repair had timed the changed clock nets with their old wires. Both edits
-were therefore moved to the step after the tree (flow/r2/scan_clk_branch.tcl,
-called from flow/r2/post_cts.tcl), where the repairs and the router see
-them.
+(trial b) took the flit tree to 277.4 ps, but the root's larger load put the
+lane tree at 289.3 ps and the apb tree at 299.8 ps. Widening the buffers
+above the lane gate and the apb mux to BUFx12f as well, still on the routed
+database (trial c), left 6 crossings at -17.9 ps of hold in shift after
+routing, because the repair had timed the changed clock nets with their old
+wires. Both edits were therefore moved to the step after the tree
+(flow/r2/scan_clk_branch.tcl, called from flow/r2/post_cts.tcl), where the
+repairs and the router see them.
 
-After that the ECO's shift-mode hold repair, run first, lost 6 ps to the
-setup repairs of capture and func mode and ended at -0.8 ps in the flow's
-own timing on flit_tlp_data[839], which r2-check-flow refuses. Run last, its
-hold buffers on flit_dlp_data[15] took the func setup of the assembler's new
-count of sequenced transfers (taken_seq) to +21.9 ps. The ECO of 2.0 now
-runs capture, shift and func in that order (flow/r2.mk), so that only the
-small func repair follows the hold repair. That layout kept +56.4 ps of
-setup and +9.8 ps of hold in the sign-off's slack check, but the lane port
-registers came 11.0 ps earlier than in release 1.2 at SS.
+After that (trial d) the ECO's shift-mode hold repair, run first, lost 6 ps
+to the setup repairs of capture and func mode and ended at -0.8 ps in the
+flow's own timing on flit_tlp_data[839], which r2-check-flow refuses. Run
+last (trial e), its hold buffers on flit_dlp_data[15] took the func setup of
+the assembler's new count of sequenced transfers (taken_seq) to +21.9 ps.
+The ECO of 2.0 now runs capture, shift and func in that order (flow/r2.mk),
+so that only the small func repair follows the hold repair. That layout
+(trial f) kept +56.4 ps of setup and +9.8 ps of hold in the sign-off's slack
+check, but the lane port registers came 11.0 ps earlier than in release 1.2
+at SS.
 
 Lane port registers
 -------------------
@@ -104,7 +105,8 @@ the shortened branch above them. On the routed layouts of the fourth power
 attempt that gave 3.6 ps (runs/r2-close-2.rst).
 
 ========================================= ============ ============ ============ ============
-figure                                    first        edits after  ECO order    final
+figure                                    first        trial d,     trial f,     final
+                                                       edits after  ECO order
                                                        the tree     capture,
                                                                     shift, func
 ========================================= ============ ============ ============ ============
