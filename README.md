@@ -199,6 +199,14 @@ Open and not checked:
   does not read the first error that the patch expects; the first errors of
   the 40 faults of 2.0 were read by hand once (runs/rtl-3.rst), and that of
   the 41st, which plants the old load of flit_dlp_full, in runs/r2-fix-1.rst.
+- The tests of the two port fixes have known limits. The bench's link agent
+  offers a transfer whenever it saw flit_dlp_full at 0, whatever
+  flit_dlp_ready was, which is more eager than a link layer must be but
+  checks flit_dlp_full the same way. The clock controller simulation prints
+  only its first 20 errors, so occ-sim-bad finds a bad controller's own
+  error among them (it does for seed 1). The bad controller
+  occ_bad_window.sv, written before the fix, also keeps the old reset
+  behaviour and fails the reset steps besides its three-pulse window.
 - The fix of release 1.2 relies on a scratch routing copy whose own count
   ends with 5 violations at old pins; the spliced DEF's check and the
   sign-off of 1.2 are clean (runs/eco-2.rst).
