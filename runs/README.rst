@@ -773,3 +773,14 @@ signoff-4 on), and the last column the utilization of the final layout.
      - no new layout
      - no change
      - 64.4%
+   * - `ci-14 <ci-14.rst>`_
+     - 0a97c12
+     - landing check from a clean clone after the merged reset task of the controller simulation, passed (42 min); releases 1.0 to 1.2 at their checksums, 2.0 final DEF 858ebf40...
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - 0 (check-flow)
+     - 100,323 logic cells
+     - 64.4%

@@ -248,8 +248,8 @@ the flow of release 2.0 at full size through detailed routing and its final
 report, with the sign-off's early constraint check on its placement, the
 floorplan and flow checks and the equivalence proof of its netlist against
 the RTL. The project's own checks each come with a bad case that must fail.
-`.ci/run` passed from a clean checkout of commit 439d008 in 41 minutes
-(runs/ci-13.rst), with releases 1.0 to 1.2 at their checksums and the final
+`.ci/run` passed from a clean checkout of commit 0a97c12 in 42 minutes
+(runs/ci-14.rst), with releases 1.0 to 1.2 at their checksums and the final
 DEF of release 2.0 equal to that of signoff-13.
 
 Outside CI, `make model` runs the replay protocol models, and `make signoff`
